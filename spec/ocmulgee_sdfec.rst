@@ -491,8 +491,12 @@ Reset
 
 ``rst_n`` is active low, asserted asynchronously and released through one
 two-flop synchronizer for each clock domain. In ``test_mode`` the synchronizers
-are bypassed and ``rst_n`` drives the resets directly. Every other register
-resets synchronously. The stage has one reset for both domains, so neither
+are bypassed and ``rst_n`` drives the resets directly. Every control register
+resets synchronously. Data registers (the input data register, the bank
+address, write-data and read registers, the rotator registers and the bank
+select register) have no reset, because each is written before it is read;
+the read registers cannot have one, since nothing may sit between a bank's
+``rd_out`` and its read register. The stage has one reset for both domains, so neither
 domain is ever reset alone.
 
 ``rst_n`` must stay low for at least 3 ``ring_clk`` cycles (60 ns), which is
@@ -588,9 +592,12 @@ flops reset to 1, so every gated register sees the synchronous reset (design
 review R4). The test enable of each gate is ``scan_en`` or ``test_mode``.
 
 The stage is idle when ``in_valid`` is low, no block is pending and both
-engines are empty. All four gates are then closed, and only the input
-registers' control bits, the stream control, the ring and the clock tree's root
-are clocked. A parked stage is idle.
+engines are empty. All four gates are then closed, and only the input and
+output registers, the stream control, the ring and the clock tree's root are
+clocked. The input data register stays on the free clock because no gate enable
+can know of word 0 a cycle ahead, and the output register because the outputs
+must be 0 from the first clock edge in reset; both load only when needed. A
+parked stage is idle.
 
 Scan
 ----
