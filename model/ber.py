@@ -61,7 +61,7 @@ def main():
     parser.add_argument("--streams", type=int, default=40, help="streams for each Eb/N0")
     parser.add_argument("--blocks", type=int, default=100, help="blocks for each stream")
     parser.add_argument("--seed", type=int, default=2024)
-    parser.add_argument("--nlrp", type=int, default=4)
+    parser.add_argument("--nlrp", type=int, default=3)
     parser.add_argument("--workers", type=int, default=4)
     parser.add_argument("--scale", type=float, default=channel.SCALE, help="quantization steps a unit amplitude")
     parser.add_argument("--output", default=DEFAULT_OUTPUT)

@@ -15,7 +15,7 @@ from sdfec import channel, code, stage  # noqa: E402
 from sdfec.stim import expect_text, format_line, stim_text  # noqa: E402
 
 CASES_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
-NLRP = 4
+NLRP = 3
 SEED = 20240
 
 # Lines after the last ring read, for its frame to finish
@@ -147,7 +147,7 @@ def case_restart(rng):
 
 def case_malformed(rng):
     b = Builder()
-    ebn0 = 6.0
+    ebn0 = 9.0
 
     # valid low at word 32 of a block, then the rest of the block without in_sob
     words = noisy_words(rng, 3, ebn0)

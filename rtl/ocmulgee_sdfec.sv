@@ -3,7 +3,7 @@
 // engine reads the diagonals through the read rotator and writes them back through the
 // write rotator; the output path reads each block 1,089 cycles after its first word.
 module ocmulgee_sdfec #(
-  parameter int NLRP = 4
+  parameter int NLRP = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,
