@@ -7,6 +7,7 @@ import pytest
 
 from sdfec import stage
 from sdfec.stim import HEADER, read_stim
+from gen_vectors import NLRP
 
 MODEL = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SCRIPT = os.path.join(MODEL, "gen_vectors.py")
@@ -27,7 +28,7 @@ def test_committed_case_matches_model(name):
     lines = read_stim(stim_path)
     assert sum(1 for line in lines if line[0] == "I") <= 7000
 
-    result = stage.run(lines)
+    result = stage.run(lines, NLRP)
     expected = [[str(cycle), str(sob), "%032x" % word] for cycle, sob, word in result.output_lines()]
     assert expect_lines(os.path.join(CASES, name + ".expect")) == expected
 
