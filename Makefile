@@ -28,3 +28,7 @@ model:
 	$(PYTHON) model/ber.py
 
 include flow/flow.mk
+
+.PHONY: floorplan-check
+floorplan-check: place
+	flow/checks/floorplan_check.sh $(FLOW_OUT)/4_place.odb

@@ -77,6 +77,7 @@
       "+test=saturation",
       "+test=park",
       "+test=reset",
+      "+test=decode",
       "+test=reset +seed=2"
     ]
   },
@@ -90,8 +91,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "flow/constraints/ocmulgee_sdfec_func.sdc",
-      "flow/constraints/ocmulgee_sdfec_shift.sdc"
+      "flow/constraints/ocmulgee_sdfec_func.sdc"
     ]
   },
   "goal": {

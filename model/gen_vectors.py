@@ -11,7 +11,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from sdfec import channel, code, stage  # noqa: E402
+from sdfec import channel, code, halfiter, stage  # noqa: E402
 from sdfec.stim import expect_text, format_line, stim_text  # noqa: E402
 
 CASES_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
@@ -101,13 +101,220 @@ def later_stage_words(rng, count, ebn0):
     return words
 
 
+# Diagonal decoding data
+#
+# The decode case sets alpha_row and beta_row to 0, so the row engine writes
+# ext = 0 and the diagonal engine sees R = ch. Each diagonal word is then set
+# directly by the ch values of its chunks.
+
+UPPER_LANES = np.arange(8, 16)
+SMALL_MAGNITUDE = 5
+STRONG_MAGNITUDES = (6, 7)
+KNOWN_MAGNITUDE = 14
+
+
+def diagonal_positions(n, d):
+    """(block, word, bank lane) of the 256 engine positions of diagonal (n, d)."""
+    positions = []
+    for j in range(16):
+        block, row, column = code.diagonal_chunk(n, d, j)
+        for e in range(16):
+            positions.append((block, 16 * row + column, (e - j) % 16))
+    return positions
+
+
+def random_codeword(rng, known):
+    """A codeword with zeros where the diagonal reads known zeros."""
+    bits = np.zeros(256, dtype=np.uint8)
+    free_information = ~known & (np.arange(256) < code.PARITY_POSITIONS[0])
+    bits[free_information] = rng.integers(0, 2, int(free_information.sum()))
+    bits = code.set_parity(bits)
+    assert not bits[known].any()
+    return bits
+
+
+def upper_half_magnitudes(rng, rank, quad_rank):
+    """|R| of lanes 8 to 15 whose entry `rank` in the half's sorted list is the
+    entry `quad_rank` of lanes 12 to 15; the half holds the four least."""
+    low_quad = [0, 1, 2, 3]
+    high_quad = [4, 5, 6, 7]
+    rng.shuffle(low_quad)
+    rng.shuffle(high_quad)
+    magnitude = np.array(rng.choice(STRONG_MAGNITUDES, 8))
+
+    # entries ahead of the chosen one, then the chosen one, then the rest of the four
+    chosen_value = int(rng.integers(1, SMALL_MAGNITUDE))
+    ahead = low_quad[:rank - quad_rank] + high_quad[:quad_rank]
+    magnitude[ahead] = rng.integers(0, chosen_value, len(ahead))
+    magnitude[high_quad[quad_rank]] = chosen_value
+    behind = rng.permutation(low_quad[rank - quad_rank:] + high_quad[quad_rank + 1:])[:3 - rank]
+    magnitude[behind] = rng.integers(chosen_value + 1, SMALL_MAGNITUDE + 1, len(behind))
+    return magnitude
+
+
+def random_upper_half(rng):
+    """|R| of lanes 8 to 15 with four to six small values in random order."""
+    magnitude = np.array(rng.choice(STRONG_MAGNITUDES, 8))
+    small = rng.permutation(8)[:rng.integers(4, 7)]
+    magnitude[small] = rng.integers(0, SMALL_MAGNITUDE, len(small))
+    return magnitude
+
+
+def diagonal_word(rng, known, upper_half):
+    """Hard bits and |R| of one diagonal: a codeword with small |R| in the upper
+    half of one chunk, some of those lanes flipped and up to two strong errors."""
+    codeword = random_codeword(rng, known)
+    magnitude = np.where(known, KNOWN_MAGNITUDE, rng.choice(STRONG_MAGNITUDES, 256))
+    chunks = [j for j in range(16) if not known[16 * j]]
+    focus = 16 * int(rng.choice(chunks)) + UPPER_LANES
+    magnitude[focus] = upper_half
+    small = focus[upper_half < SMALL_MAGNITUDE + 1]
+
+    flips = list(rng.choice(small, int(rng.integers(0, 4)), replace=False))
+    others = np.setdiff1d(np.nonzero(~known)[0], focus)
+    flips += list(rng.choice(others, int(rng.integers(0, 3)), replace=False))
+    hard = codeword.copy()
+    hard[flips] ^= 1
+    return hard, magnitude
+
+
+def engine_nibbles(hard, magnitude):
+    """ch nibbles of R = ch; |R| 0 with hard bit 1 is the negative zero 0x8."""
+    return np.where(hard == 1, 8, 0) | np.minimum(magnitude, 7)
+
+
+def decoded_ext(summary, nlrp, alpha, beta):
+    table = halfiter.candidates(summary, nlrp)
+    ext, failed = halfiter.decide(summary, table, nlrp, alpha, beta)
+    return ext, failed, table
+
+
+def diagonal_properties(hard, magnitude, nlrp, alpha, beta, with_sensitive):
+    """Candidate structure of one diagonal word and, on request, the LRP entries
+    whose |R| read as 0 changes the new ext values."""
+    channel = engine_nibbles(hard, magnitude)
+    extrinsic = np.where(magnitude > 7, 7, 0)
+    summary = halfiter.reliability_arrays(channel, extrinsic, nlrp)
+    ext, failed, table = decoded_ext(summary, nlrp, alpha, beta)
+
+    valid = [entry for entry in table if entry["ok"]]
+    distinct = {frozenset(entry["flips"]) for entry in valid}
+    metrics = {}
+    for entry in valid:
+        metrics.setdefault(entry["metric"], set()).add(frozenset(entry["flips"]))
+
+    decision = min(valid, key=lambda entry: (entry["metric"], entry["k"])) if valid else None
+
+    sensitive = set()
+    for rank in range(nlrp + 1 if with_sensitive else 0):
+        if summary["lrp_mag"][rank] == 0:
+            continue
+        changed = dict(summary)
+        changed["lrp_mag"] = list(summary["lrp_mag"])
+        changed["lrp_mag"][rank] = 0
+        other_ext, other_failed, _ = decoded_ext(changed, nlrp, alpha, beta)
+        if other_failed != failed or (other_ext != ext).any():
+            sensitive.add(rank)
+    return {
+        "distinct": len(distinct),
+        "tie": any(len(flip_sets) > 1 for flip_sets in metrics.values()),
+        # the decision comes after a valid pattern with a larger metric
+        "late_decision": decision is not None and decision["k"] != valid[0]["k"],
+        "sensitive": sensitive,
+    }
+
+
+# Diagonal targets of the decode case
+DECODE_BLOCKS = 16
+DECODE_ALPHA = 16
+DECODE_BETA = 3
+WORDS_PER_RANK = 6
+
+
+def decode_targets():
+    """One target for each of the 8 x DECODE_BLOCKS diagonals."""
+    targets = []
+    for rank in range(NLRP + 1):
+        for quad_rank in range(rank + 1):
+            targets += [("rank", rank, quad_rank)] * WORDS_PER_RANK
+    targets += [("late_decision",)] * 12
+    targets += [("tie",)] * 8
+    targets += [("distinct", 3)] * 14
+    targets += [("distinct", 4)] * 6
+    targets += [("distinct", 2)] * (8 * DECODE_BLOCKS - len(targets))
+    return targets
+
+
+def meets(target, properties):
+    kind = target[0]
+    if kind == "rank":
+        return target[1] in properties["sensitive"]
+    if kind == "late_decision":
+        return properties["late_decision"]
+    if kind == "tie":
+        return properties["tie"]
+    return properties["distinct"] >= target[1]
+
+
+def target_word(rng, known, target):
+    """Random diagonal words until one meets the target."""
+    while True:
+        if target[0] == "rank":
+            upper_half = upper_half_magnitudes(rng, target[1], target[2])
+        else:
+            upper_half = random_upper_half(rng)
+        hard, magnitude = diagonal_word(rng, known, upper_half)
+        properties = diagonal_properties(hard, magnitude, NLRP, DECODE_ALPHA, DECODE_BETA, target[0] == "rank")
+        if meets(target, properties):
+            return hard, magnitude
+
+
+def decode_blocks(rng, count):
+    """Blocks whose diagonals (n, d) carry the target words, as the diagonal engine reads them."""
+    # strong filler for chunks whose diagonal closes after the last block
+    words = []
+    for _ in range(count):
+        sign = rng.integers(0, 2, (code.WORDS, 16)).astype(np.uint8) << 3
+        words.append((sign | 7) << 4)
+
+    targets = decode_targets()
+    order = rng.permutation(len(targets))
+    channel_nibbles = []
+    for index in range(8 * count):
+        n, d = divmod(index, 8)
+        positions = diagonal_positions(n, d)
+        known = np.array([block < 0 for block, _, _ in positions])
+        hard, magnitude = target_word(rng, known, targets[order[index]])
+        channel_nibbles.append(np.where(known, 7, engine_nibbles(hard, magnitude)))
+        for q, (block, word, lane) in enumerate(positions):
+            if block >= 0:
+                words[block][word, lane] = channel_nibbles[-1][q] << 4
+
+    # every diagonal read back through the read rotator
+    for index, expected in enumerate(channel_nibbles):
+        blocks = [(block_words >> 4).reshape(code.ROWS, code.COLUMNS, 16) for block_words in words]
+        read = np.zeros(256, dtype=np.uint8)
+        for j in range(16):
+            block, row, column = code.diagonal_chunk(*divmod(index, 8), j)
+            chunk = blocks[block][row, column] if block >= 0 else np.full(16, 7, dtype=np.uint8)
+            read[16 * j:16 * j + 16] = code.rotate_read(chunk, j)
+        assert (read == expected).all(), "diagonal %d, %d" % divmod(index, 8)
+
+    # the input ext is replaced by the row engine's ext = 0, so any value may go in
+    for block_words in words:
+        extrinsic = rng.integers(-7, 8, block_words.shape)
+        block_words |= halfiter.value_nibble(extrinsic)
+    return [block_words.astype(np.uint8) for block_words in words]
+
+
 # Cases
 
 def case_workload(rng):
     b = Builder()
-    b.blocks(noisy_words(rng, 16, 4.5))
+    b.blocks(noisy_words(rng, 10, 4.0) + later_stage_words(rng, 6, 3.5))
     b.final_read()
-    return b, ["16 back-to-back blocks at Eb/N0 4.5 dB, then the drain"]
+    return b, ["10 back-to-back blocks at Eb/N0 4.0 dB and 6 with earlier-stage extrinsic values at 3.5 dB,",
+               "then the drain"]
 
 
 def case_gaps(rng):
@@ -250,6 +457,25 @@ def case_reset(rng):
                "3 blocks from the first accepted line at the reset configuration"]
 
 
+def case_decode(rng):
+    b = Builder()
+    # ext_row = 0, so the diagonal engine sees R = ch; alpha_diag 16 passes delta unscaled
+    b.ring_write(0, 0, DECODE_ALPHA, DECODE_BETA)
+    b.idle(stage.RING_QUIET)
+
+    # Gaps of 100 after blocks 10 and 11 make row 0, column chunk 13 (bank 1) of
+    # blocks 7 to 10 late by 29 cycles: its diagonal read comes 41 cycles before its
+    # output read, with no write between them.
+    gaps = [0] * (DECODE_BLOCKS - 1)
+    gaps[DECODE_BLOCKS - 6] = 100
+    gaps[DECODE_BLOCKS - 5] = 100
+    b.blocks(decode_blocks(rng, DECODE_BLOCKS), gaps)
+    b.final_read()
+    return b, ["ring write 0 0 16 3 (ext_row 0), 16 blocks whose 128 diagonals hold chosen words:",
+               "the four LRPs in the upper half of one chunk in every rank order, later candidates",
+               "with smaller metrics, equal metrics, 2 to 4 distinct candidates; gaps of 100 after blocks 10 and 11"]
+
+
 CASES = {
     "workload": case_workload,
     "gaps": case_gaps,
@@ -260,10 +486,15 @@ CASES = {
     "saturation": case_saturation,
     "park": case_park,
     "reset": case_reset,
+    "decode": case_decode,
 }
 
 
 # Generation
+
+# Seed index of each case; a new case goes at the end so the others keep their data.
+SEED_ORDER = ["gaps", "malformed", "park", "reset", "restart", "ring", "saturation", "stream_end", "workload",
+              "decode"]
 
 def fill_reads(lines, result):
     """Put the model's captured status bits 5:0 into the R lines."""
@@ -272,7 +503,7 @@ def fill_reads(lines, result):
 
 
 def generate(name, nlrp=NLRP):
-    rng = np.random.default_rng([SEED, sorted(CASES).index(name)])
+    rng = np.random.default_rng([SEED, SEED_ORDER.index(name)])
     builder, comments = CASES[name](rng)
     result = stage.run(builder.lines, nlrp)
     lines = fill_reads(builder.lines, result)

@@ -12,7 +12,7 @@ from gen_vectors import NLRP
 MODEL = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SCRIPT = os.path.join(MODEL, "gen_vectors.py")
 CASES = os.path.join(MODEL, "..", "tests", "cases")
-NAMES = ["workload", "gaps", "stream_end", "restart", "malformed", "ring", "saturation", "park", "reset"]
+NAMES = ["workload", "gaps", "stream_end", "restart", "malformed", "ring", "saturation", "park", "reset", "decode"]
 
 
 def expect_lines(path):
