@@ -20,6 +20,7 @@ all_runs=(
   "+test=saturation"
   "+test=park"
   "+test=reset"
+  "+test=decode"
   "+test=reset +seed=2"
 )
 
