@@ -1,0 +1,34 @@
+# Power grid: M1 and M2 rails, straps on M5 to M9, M8 and M9 for power alone
+
+# Supply pins of every cell and macro
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cell grid; the block's supply pins are its M9 straps
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+
+# Vias
+# Stock V6 arrays stand 34 nm apart where the rules want 45 nm, and stock V8
+# arrays break the GDS wire check, hence the cut pitches.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Macros: their M4 supply rails meet the core grid's M5 straps
+define_pdn_grid -name macros -voltage_domains CORE -macro \
+  -cells {fakeram_256x128 fakeregfile_64x64} -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
