@@ -24,82 +24,100 @@ names the commit and run of every figure.
      - high
      - Diagonals span seven blocks, n-6 to n, oldest pair in rows d-1 and d, fixed start offsets; the eighth slot is the output's slack.
      - model schedule check; bench constant-latency assertion in every run
-     - open
+     - done
    * - R2
      - At 15.04 Gb/s eight block periods hold 68 gap cycles in 4-cycle steps; a tolerance of 64 ended the stream in normal traffic.
      - high
      - Tolerance from the latency window: 142 cycles over any six consecutive gaps.
      - bench ``gaps`` (8- and 12-cycle gaps, 94% duty); bench ``stream_end``
-     - open
+     - done
    * - R3
      - A new stream read power-up or previous-stream contents as data in diagonals (n, 6) and (n, 7) of its first blocks.
      - high
      - Strong zeros by block count since the stream's start; no write-back into them.
      - bench ``restart``
-     - open
+     - done
    * - R4
      - With the gate enables low through reset, the gated registers missed their synchronous reset and stale write enables wrote junk.
      - high
      - Gate-enable flops reset to 1; minimum reset length stated.
      - gate-level simulation from random and all-ones starts; bench check that outputs are 0 and known after reset
-     - open
+     - open: gate-level simulation not run yet; the bench checks outputs from the fourth reset edge
    * - R5
      - The new extrinsic value was the a-posteriori value: R = +5, M_D = 0, M_c = 6, alpha 8/16 gave +3 instead of +1.
      - high
      - Extrinsic form; since replaced by the own-term form of A1, which agrees on this case.
      - model unit case; bench bit-exact comparison
-     - open
+     - done
    * - R6
      - At NLRP 5 a four-wide chunk sorter passed four of five tied least values, and half the patterns flipped a wrong position.
      - high
      - Sorter and merge keep NLRP + 1 entries.
      - unit bench of the reliability unit at NLRP 3, 4 and 5 with ties and clusters
-     - open
+     - done
    * - R7
      - A decoded position outside the LRP list needed its reliability at any of 256 positions, with no read port free.
      - medium
      - Such a position counts the (NLRP+1)-th least reliability; an exact store (about 8,200 cells) is rejected on area.
      - model unit cases; bench bit-exact comparison; model three-stage figure
-     - open
+     - done
    * - R8
      - Hold, scan, repair and clock-tree cells add about 7,000 cells after synthesis, so NLRP set from the synthesis count alone overshoots.
      - medium
      - NLRP set from the synthesis count plus the growth measured at placement.
      - cells by unit at synthesis and after placement
-     - open
+     - done: NLRP 3
    * - A1
      - A correct hard word (M_D = 0) with four LRPs of reliability 1 and r_next = 2 has a competitor that also differs at x and y, where the reliability is 14. The plan's form gives ext = 8/16 (8 - 14) = -3 d_x, pushing a strong, correct bit towards error.
      - high
      - Leave position q's own metric term out of both metrics and drop the R_q term (specification, New extrinsic value); with exact metrics the two forms agree.
      - model unit case; bench bit-exact comparison
-     - open
+     - done
    * - A2
      - A new stream after a long gap restarted slot numbering at 0 and overwrote old block 8, still waiting for output, about 470 cycles before its output read.
      - high
      - The slot counter runs on across streams; known zeros come from the block count since the stream's start.
      - bench ``restart`` (new stream while old blocks drain); model schedule check
-     - open
+     - done
    * - A3
      - After a 6-cycle gap, old output reads and new write-backs used the same single-port bank in the same cycles for about 1,070 cycles, with no rule for which gives way.
      - high
      - An in_sob at a new phase with blocks pending aborts the old stream; its words due from t + 6 are never sent (specification, Malformed input and abort).
      - bench ``malformed``; model schedule check on a bad gap
-     - open
+     - done
    * - A4
      - At a stream's end, chunks whose diagonals close in blocks that never arrive went out as (ch, ext_row), and the next stage added the row engine's own extrinsic value to the same row again.
      - medium
      - Such chunks are sent with ext = 0 and the status bit late_chunk is set (specification, Late chunks).
      - bench ``stream_end``
-     - open
+     - done
    * - P1
      - The kit's shipped Verilog model of fakeregfile_64x64 has single-port pins, while its LEF and Liberty have two ports with a write mask.
      - medium
      - The project's own model with the LEF's pins.
      - engine unit bench; sign-off macros check
-     - open
+     - done in the engine unit bench; the sign-off macros check is open
    * - P2
      - The plan's W (about 50), D (about 53) and L (about 1,073) did not follow from a pipeline; with E = 64 the stage needs W = 67, D = 70, Lb = 1,022 and L = 1,093, and the tolerance is 142 cycles, not about 150.
      - low
      - The specification derives the figures from the pipeline (Bank array and schedule).
      - model schedule check; bench latency figure
+     - done
+   * - P3
+     - The first synthesis gives 61,643 cells at NLRP 3, against about 43,000 in the plan; the two selection units are 25,500 of them. The placed count before the clock tree is 59,456, above the planned 50,000.
+     - medium
+     - NLRP 3, the smallest accepted value, comes nearest; no function is cut to reach the figure. The selection unit's area is open.
+     - cells by unit at synthesis and after placement
      - open
+   * - P4
+     - Three mutants of the first draw survive every bench run: the eighth-ranked candidate's position decode, one ordering compare of the candidate list (list positions 1 to 7), and the row store's write enable stuck at 1. At NLRP 3 at most seven of the eight patterns can be valid (two valid patterns one flip apart decode to one codeword, since the code distance is 6), so the eighth rank is always empty; the ordering compare cannot move a competitor's metric; the store's extra writes land in slots that are rewritten before they are read.
+     - low
+     - None needed in the design; the bench's decode case reaches the other survivors of the draw (27 of 30 caught).
+     - sign-off mutants
+     - done
+   * - P5
+     - In the shift SDC, test_mode and scan_en hold the root clock gates' test enable at 1, and OpenSTA then passes no clock edge through the ICG cells, so the flow's placement check reads about 8,900 endpoints behind the gates as unconstrained.
+     - low
+     - The flow's placement check runs in func only; sign-off times the gated registers itself.
+     - signoff --early in both modes
+     - done

@@ -42,7 +42,7 @@ define write_digest
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan slices place place-check slice-check flow-clean FORCE
+.PHONY: synth floorplan slices place place-check slice-check heatmaps flow-clean FORCE
 FORCE:
 
 synth: $(FLOW_OUT)/1_synth.odb
@@ -104,6 +104,11 @@ $(FLOW_OUT)/4_place.odb: $(FLOW_OUT)/4_place.digest
 
 slice-check: $(FLOW_OUT)/4_place.odb
 	$(call run_stage,slice_report,$(OPENROAD) $(FLOW_SCRIPTS)/slice_report.tcl)
+
+# Density and congestion pictures of the placed database, outside the place stage
+heatmaps: $(FLOW_OUT)/4_place.odb
+	$(call run_stage,4_place_heatmaps,$(OPENROAD) $(FLOW_SCRIPTS)/heatmaps.tcl)
+	@tail -n +1 $(FLOW_OUT)/reports/4_place_heatmaps.txt
 
 # CI: everything through global placement, then the checks in each mode
 place-check: $(foreach mode,$(FLOW_CHECK_MODES),$(FLOW_OUT)/reports/place_check_$(mode).txt)

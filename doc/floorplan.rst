@@ -1,0 +1,91 @@
+Floorplan
+=========
+
+The floorplan follows the data flow. The stream enters on the west edge, runs
+through the row engine into the four banks along the north edge, comes back
+out of the banks through the diagonal engine below them, and leaves from the
+banks' read registers to the east edge. The ring, the reset synchronizers and
+the test pins sit on the south edge, with ``clk`` at its middle.
+
+Outline
+-------
+
+The outline is sized from the synthesized netlist at 54% starting
+utilization, counting standard cells (after the scan-flop swap), taps and the
+eight macros over the core area. For the NLRP 3 design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area
+   * - standard cells with scan flops
+     - 8,179 um2
+   * - four fakeram_256x128 (16.72 x 84 um) and four fakeregfile_64x64 (8.36 x 28 um)
+     - 6,554 um2
+   * - taps (estimate)
+     - 151 um2
+   * - sum
+     - 14,884 um2
+   * - core at 54%
+     - 27,564 um2
+
+A core 1.4 times as wide as tall then has a height of
+``sqrt(27,564 / 1.4) = 140.3 um``, which rounds to 520 rows of 0.27 um
+(140.40 um), and a width of 196.56 um. A margin of 1.08 um on each side gives a
+die of 198.72 x 142.56 um. The architecture plan's estimate of about
+190 x 135 um assumed about 43,000 synthesized cells; the design has 61,643 at
+NLRP 3, so the outline is a little larger.
+
+Macros
+------
+
+The banks have all their pins on one edge. They stand in a row flush with the
+north edge as two facing pairs: ``u_bank0`` mirrored (pins east), a channel,
+``u_bank1`` with pins west, then ``u_bank2`` mirrored, a second channel and
+``u_bank3``. Each channel is 14.04 um wide and holds the read registers and
+write-data registers of its two banks in bit-slice columns beside the pins.
+The row engine's two in-flight stores stand against ``u_bank0``'s back, next
+to the row engine. The diagonal engine's two stores stand under the middle of
+the bank row, where the diagonal engine is placed.
+
+Regions
+-------
+
+- Row engine: the west part of the core, the full height, next to the input
+  pins.
+- Banks and channels: the north part, with the slice columns.
+- Diagonal engine: south of the bank row, under the read band.
+- Output path: east of the banks, next to the ``out_`` pins.
+- Control, ring, reset synchronizers and root clock gates: the south band.
+
+Slice placement
+---------------
+
+768 registers are placed by script before global placement, in bit-slice
+columns in the two channels: the 512 bank read registers, the 128 registers of
+the diagonal read path (bank select and rotator) and the 128 input registers
+of the diagonal engine. Lane ``l``'s registers lie at the height of bank bits
+``[8l+7:8l]``, so each lane runs as a horizontal band through both channels.
+Channel A holds bits ``8l`` to ``8l+3`` of the rotator and engine-input
+registers and channel B bits ``8l+4`` to ``8l+7``. The registers are fixed at
+their sites (FIRM), and the slice report checks each within two rows (0.54 um)
+of its planned site after detailed placement.
+
+Power grid
+----------
+
+M1 and M2 carry the followpin rails. Straps run on M5 and M6 over the core,
+with M7, M8 and M9 above them; M8 and M9 carry power only, and every signal
+stays on M1 to M7. The macros join the grid through their M4 pins. The via
+cut pitches between M6 and M7 (0.078 um) and between M8 and M9 (0.114 um) keep
+the deck's via spacing. The feed points on M9 and the static drop are open
+(they come with the routed database).
+
+Keep-outs
+---------
+
+Hard placement blockages fill the narrow gaps behind the macros, where rows
+would be too short for taps. Partial (50%) blockages over the channels keep
+global placement from filling them with logic before the slice columns; they
+are removed before detailed placement.
