@@ -1,5 +1,5 @@
 # ocmulgee-sdfec build and test entry points.
-NLRP ?= 4
+NLRP ?= 3
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/ocmulgee_sdfec.toml
 
