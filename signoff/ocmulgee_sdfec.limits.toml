@@ -80,3 +80,10 @@ max = 1152
 figure = "throughput_gbps"
 value = "bench_bits_per_cycle / period_ns"
 min = 15.04
+
+# Outline: the core that holds the frozen netlist's cells, taps and eight
+# macros at the 54% starting utilization, 1.4 times as wide as tall, with its
+# margin: a die of 197.96 x 142.02 um.
+[[goal]]
+figure = "die_area_um2"
+max = 28115
