@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/ocmulgee_sdfec.toml
 .PHONY: test model-test vectors-check unit-test signoff-ci signoff-early model signoff signoff-record
 
 # The CI test command
-test: model-test vectors-check unit-test reset4-test reset4-test-broken signoff-ci place-check signoff-early floorplan-check scan-test power-sources-check reports-selftest
+test: model-test vectors-check unit-test reset4-test reset4-test-broken signoff-ci tie-check tie-check-selftest place-check signoff-early floorplan-check scan-test power-sources-check reports-selftest
 
 model-test:
 	$(PYTHON) -m pytest -q model/tests
@@ -42,6 +42,7 @@ signoff-record: final $(SIGNOFF_OWN_CHECKS)
 include flow/flow.mk
 include flow/reports.mk
 include flow/power.mk
+include flow/handoff.mk
 
 # The report self-test reads the floorplan and placed databases
 reports-selftest: place
@@ -68,4 +69,23 @@ reset4-test-broken:
 
 .PHONY: floorplan-check
 floorplan-check: place
-	flow/checks/floorplan_check.sh $(FLOW_OUT)/4_place.odb
+	env FLOW_LIB_DIR=$(FLOW_LIB_DIR) FLOW_SETUP=$(FLOW_SETUP) FLOW_HOME=$(FLOW_HOME) FLOW_LIB=$(FLOW_LIB) \
+	  flow/checks/floorplan_check.sh $(FLOW_OUT)/4_place.odb
+
+# Tie cells of the synthesized netlist: at most 4 loads a tie net. The
+# self-test runs the same check with a limit of 0, which every tie net breaks.
+TIE_FANOUT_MAX := 4
+.PHONY: tie-check tie-check-selftest
+tie-check: synth
+	TIE_CHECK_ODB=$(FLOW_OUT)/1_synth.odb TIE_FANOUT_MAX=$(TIE_FANOUT_MAX) \
+	  TIE_CHECK_REPORT=$(FLOW_OUT)/reports/1_synth_tie_fanout.txt \
+	  openroad -no_init -no_splash -exit flow/checks/tie_fanout.tcl
+
+tie-check-selftest: synth
+	@if TIE_CHECK_ODB=$(FLOW_OUT)/1_synth.odb TIE_FANOUT_MAX=0 \
+	  TIE_CHECK_REPORT=$(FLOW_OUT)/reports/1_synth_tie_fanout_selftest.txt \
+	  openroad -no_init -no_splash -exit flow/checks/tie_fanout.tcl > /dev/null 2>&1; then \
+	  echo "tie check selftest: the check passed with a limit of 0 loads"; exit 1; fi
+	@grep -q '^wide' $(FLOW_OUT)/reports/1_synth_tie_fanout_selftest.txt || \
+	  { echo "tie check selftest: no wide tie net listed"; exit 1; }
+	@echo "tie check selftest: the check fails with a limit of 0 loads"

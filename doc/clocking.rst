@@ -28,19 +28,68 @@ Clocks
      - ring shift register, shadow, ring side of the crossings
 
 The banks and in-flight stores hang on the register tree of their gated
-branch, so that their clock pins arrive with the registers that feed them and
-take their data.
+branch, two tree levels above the registers that feed them and take their
+data (see Clock tree).
 
 Clock gates
 -----------
 
 Four root gates divide ``clk`` into the row engine, the diagonal engine, the
-bank datapath and the output path. Each is the kit's ICG cell with its enable
-flop placed beside it. The enable flop is loaded one cycle before the first
-edge that its branch needs, so the gate's enable path is a single flop-to-latch
-hop and meets the gate's setup at 1.0 GHz. The enable flops reset to 1, which
-opens every branch during reset so that each gated register sees the
-synchronous reset. ``scan_en`` or ``test_mode`` forces every gate open.
+bank datapath and the output path. Each is the kit's ICG cell (ICGx8DC, SLVT)
+with its enable flop in the row above it, and the four stand side by side
+beside the ``clk`` pin. The enable flop is loaded one cycle before the first
+edge that its branch needs, so the gate's enable path is a single
+flop-to-latch hop. The gate's clock arrives about 90 ps after the edge at
+the pin and the enable flop's about 265 ps, so the hop has about 800 ps at
+SS. The enable flops reset to 1, which opens every branch during reset so
+that each gated register sees the synchronous reset. ``scan_en`` or
+``test_mode`` forces every gate open.
+
+Clock tree
+----------
+
+The tree is built from the gates out. ``clk`` drives the four gates and the
+881 registers that no gate serves (input register, stream control, ring
+core, reset synchronizer). Each gate drives a tree of its own over its
+branch: 2,885 registers in each engine, 1,324 in the bank datapath and 128
+in the output path. The block's clock file (``flow/block/clock.tcl``) gives
+the figures:
+
+- The gates stand in the third row above the south edge, centred on the
+  ``clk`` pin, so each gated tree starts at the root instead of 70 to 110 um
+  away.
+- Tree cells are SLVT buffers (BUFx8, BUFx12, BUFx16f, root BUFx16f). At SS
+  each SLVT stage is about 15% faster than LVT, and the clock cells are about
+  2% of the cells, so their leakage counts little.
+- Leaves gather at most 16 sinks within 30 um, and trunk buffers stand every
+  60 um, so every branch has the same number of stages.
+- The builder balances each tree by its own geometry. Its leaves still came
+  out up to 90 ps apart at SS, with the bank tree's leaves in channel A early
+  and those east of bank 3 late, since that tree wraps around the banks. A
+  balancing step then puts a BUFx2 in front of every leaf of ``clk`` that is
+  more than 45 ps earlier than the latest leaf, one a round, and takes out
+  any that overshoots.
+- The macros' clock pins leave the nets while the tree is built. Each then
+  gets a twin of its nearest leaf buffer, driven two tree levels above that
+  leaf, so the macro is clocked about two stages ahead of its registers. The
+  macros' inputs need about 50 ps of hold at FF, and at the registers' level
+  636 macro input pins missed hold by up to 46 ps. The paths into the macros
+  have about 475 ps of setup slack at SS, so the earlier clock costs nothing
+  there.
+- Registers at the stream ports are held within 30 ps of the mean arrival
+  by a buffer in front of the early ones' clock pins, since sign-off allows
+  50 ps.
+
+Scan chains are stitched after the tree, in the order of its leaves, so that
+the flops of one leaf follow each other in a chain and a shift path sees
+almost no skew. Hold repair then works with a 5 ps margin after the tree and
+after global route, and the ECO stage mends what the extracted parasitics
+show.
+
+Targets for ``clk``, measured by the project's clock skew report at SS and
+FF in both modes: skew among the registers at most 60 ps at SS, mean
+insertion under 300 ps at SS, and fewer than 1,000 hold buffers in all. The
+README gives the measured figures and the run that made them.
 
 Resets
 ------

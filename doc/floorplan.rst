@@ -10,9 +10,10 @@ the test pins sit on the south edge, with ``clk`` at its middle.
 Outline
 -------
 
-The outline is sized from the synthesized netlist at 54% starting
+The outline was sized from the first full synthesis at 54% starting
 utilization, counting standard cells (after the scan-flop swap), taps and the
-eight macros over the core area. For the NLRP 3 design:
+eight macros over the core area. For the NLRP 3 design of commit a1e5bcd
+(60,890 cells):
 
 .. list-table::
    :header-rows: 1
@@ -33,12 +34,16 @@ eight macros over the core area. For the NLRP 3 design:
 A core 1.4 times as wide as tall then has a height of
 ``sqrt(27,373 / 1.4) = 139.83 um``, which rounds up to 518 rows of 0.27 um
 (139.86 um), and a width of 1.4 x 139.86 = 195.80 um (3,626 sites of
-0.054 um). A margin of 1.08 um on each side gives a die of 197.96 x 142.02 um.
-The floorplan stage computes these figures from the synthesized netlist
-(``reports/2_floorplan_outline.txt``); the figures here are from the
-synthesis of commit a1e5bcd, 60,890 cells at NLRP 3. The architecture plan's
-estimate of about 190 x 135 um assumed about 43,000 synthesized cells, so the
-outline is a little larger.
+0.054 um). A margin of 1.08 um on each side gives a die of 197.96 x 142.02 um
+(28,115 um2). The architecture plan's estimate of about 190 x 135 um assumed
+about 43,000 synthesized cells, so the outline is a little larger.
+
+Since RTL freeze the outline is held fixed at these figures, and the
+specification limits the die to 28,115 um2. The floorplan stage reports the
+starting utilization that a netlist gives in the fixed core
+(``reports/2_floorplan_outline.txt``, with the taps placed) and stops when it
+lies outside 52% to 56%, since the plan's channels and regions then no
+longer fit the logic.
 
 Macros
 ------
@@ -122,20 +127,34 @@ second run with 5.0 um M9 straps read 1.69%, but the DRC deck limits M9 to
 Supply feed points
 ------------------
 
-The block's supply pins are its M9 straps, which run upright. The chip feeds
-them from a micro-bump array over the block:
+The block's supply pins are its M9 straps, which run upright in pairs: a VSS
+strap and a VDD strap 3.6 um to its right, the pairs 10.8 um apart. The block
+relies on the chip's micro-bump array over it, which the chip must provide as
+follows:
 
-- bump columns 43.2 um apart, the first over the first VDD strap, and bump
-  rows 40 um apart, centred on the core;
+- bump columns 43.2 um apart, each midway between a VDD strap and the VSS
+  strap 7.2 um to its right;
+- bump rows 35 um apart, centred on the core (four rows over the block);
 - VDD and VSS alternate along each column and from column to column, so that
-  each rail has one bump per 43.2 by 80 um, staggered, a 40 um-class
-  micro-bump pitch;
-- each bump's 16 um pad lands on every M9 strap of its rail under it (one
-  VDD strap, or two VSS straps, at the 10.8 um strap pitch), and sign-off
-  feeds the rail at three points on each: the pad's row and 6 um either
-  side.
+  each rail has one bump per 43.2 by 70 um, staggered (10 VDD and 10 VSS
+  bumps over the block);
+- each bump has a 16 um pad that lands on the two M9 straps of its rail
+  under it, whichever rail it carries.
 
-``flow/scripts/power_sources.tcl`` computes the points from the floorplan
+Sign-off feeds each rail at three points on each strap under a pad: the
+pad's row and 6 um either side. The static drop analysis rests on this model,
+and a bump array that lands fewer straps or fewer bumps gives a larger drop.
+
+In run first-pass-3 the bump columns stood over a VDD strap and the rows were
+40 um apart. A VDD pad then landed on one strap and a VSS pad on two, with 8
+VDD and 7 VSS bumps, and sign-off read 1.99% on VDD and 1.33% on VSS. On the
+first-pass-3 layout the symmetric feed reads 1.43% on VDD and 1.53% on VSS
+(sign-off's ``ir`` check alone), which leaves margin under the 2% limit for the
+macro power, an estimate (2.0 and 0.8 mW a macro). Columns midway at the
+40 um row pitch read 1.75% and 1.33%, and columns over a VSS strap read
+1.75% and 1.58%.
+
+``flow/lib/power_sources.tcl`` computes the points from the floorplan
 database and writes ``signoff/ocmulgee_sdfec.power.toml``, which the sign-off
 configuration includes; ``make power-sources-check`` fails when the committed
 table is not the floorplan's.

@@ -4,7 +4,7 @@
 FLOW_OUT ?= build/flow
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_LIB ?= $(FLOW_OUT)/lib
-FLOW_SCRIPTS ?= flow/scripts
+FLOW_SETUP ?= flow/block/setup.tcl
 NLRP ?= 3
 PYTHON ?= python3
 
@@ -30,7 +30,7 @@ POWER_RESULTS := $(foreach workload,$(POWER_WORKLOADS),$(POWER_OUT)/$(workload).
 POWER_DATABASE := $(POWER_OUT)/database.odb
 POWER_PARASITICS := $(if $(POWER_SPEF),$(POWER_OUT)/database.spef)
 
-POWER_ENV = FLOW_LIB=$(FLOW_LIB) FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=$(FLOW_SCRIPTS) \
+POWER_ENV = FLOW_LIB=$(FLOW_LIB) FLOW_HOME=$(FLOW_HOME) FLOW_SETUP=$(FLOW_SETUP) \
   POWER_ODB=$(POWER_DATABASE) POWER_SPEF=$(POWER_PARASITICS) POWER_SDC=$(POWER_SDC) \
   POWER_SCOPE=sdfec_power_tb/dut
 POWER_OPENROAD = openroad -threads 1 -no_init -exit

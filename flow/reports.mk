@@ -11,13 +11,14 @@ REPORTS_TREE_DB ?= $(REPORTS_FINAL_DB)
 # with placement estimates
 REPORTS_SPEF ?= $(if $(filter $(FLOW_OUT)/final.odb,$(REPORTS_TREE_DB)),$(FLOW_OUT)/final.spef)
 REPORTS_SLVT_DB ?= $(REPORTS_FINAL_DB)
+REPORTS_COUNT_DB ?= $(REPORTS_FINAL_DB)
 REPORTS_SLICE_DB ?= $(REPORTS_FINAL_DB)
 REPORTS_SLICE_PLAN ?= $(FLOW_OUT)/3_slices_plan.txt
 REPORTS_MODES := func shift
 REPORTS_CORNERS := slow fast
 REPORTS_SELFTEST = $(REPORTS_OUT)/selftest
 
-REPORTS_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_LIB=$(FLOW_LIB) FLOW_SCRIPTS=$(FLOW_SCRIPTS) \
+REPORTS_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_LIB=$(FLOW_LIB) FLOW_SETUP=$(FLOW_SETUP) \
   FLOW_CONSTRAINTS=$(FLOW_CONSTRAINTS)
 REPORTS_OPENROAD = env $(REPORTS_ENV) openroad -threads 4 -no_init -exit
 REPORTS_PYTHON ?= python3
@@ -32,11 +33,15 @@ define run_report
 	@cat $(REPORTS_OUT)/$(1).txt
 endef
 
-.PHONY: reports report-utilization report-clock-skew report-slvt-share report-slice-placement reports-selftest
+.PHONY: reports report-utilization report-clock-skew report-slvt-share report-slice-placement report-cell-count reports-selftest
 
 # One report at a time, each OpenROAD session on 4 threads
 .NOTPARALLEL: reports reports-selftest
-reports: report-utilization report-clock-skew report-slvt-share report-slice-placement
+reports: report-utilization report-clock-skew report-slvt-share report-slice-placement report-cell-count
+
+report-cell-count:
+	$(call run_report,cell_count,env REPORT_DB=$(REPORTS_COUNT_DB) REPORT_FILE=$(REPORTS_OUT)/cell_count.txt \
+	  $(REPORTS_OPENROAD) $(REPORTS_SCRIPTS)/cell_count.tcl)
 
 report-utilization:
 	$(call run_report,utilization,env REPORT_START_DB=$(REPORTS_START_DB) REPORT_FINAL_DB=$(REPORTS_FINAL_DB) \
@@ -102,5 +107,10 @@ reports-selftest:
 	$(call expect_failure,slice_placement_moved_site,env REPORT_DB=$(FLOW_OUT)/4_place.odb \
 	  REPORT_PLAN=$(REPORTS_SELFTEST)/slices_plan_moved.txt REPORT_FILE=$(REPORTS_SELFTEST)/slice_placement.txt \
 	  $(REPORTS_OPENROAD) $(REPORTS_SCRIPTS)/slice_placement.tcl,registers missing or beyond the limits: 1)
-	@rm -f $(REPORTS_SELFTEST)/slvt_over.odb
+	@env REPORT_DB=$(FLOW_OUT)/4_place.odb REPORT_OUTPUT_DB=$(REPORTS_SELFTEST)/unknown_cell.odb \
+	  $(REPORTS_OPENROAD) $(REPORTS_SCRIPTS)/selftest_unknown_cell.tcl > $(REPORTS_SELFTEST)/unknown_cell.log 2>&1 \
+	  || { tail -5 $(REPORTS_SELFTEST)/unknown_cell.log; exit 1; }
+	$(call expect_failure,cell_count_unknown_cell,env REPORT_DB=$(REPORTS_SELFTEST)/unknown_cell.odb \
+	  REPORT_FILE=$(REPORTS_SELFTEST)/cell_count.txt $(REPORTS_OPENROAD) $(REPORTS_SCRIPTS)/cell_count.tcl,cells of no known kind)
+	@rm -f $(REPORTS_SELFTEST)/slvt_over.odb $(REPORTS_SELFTEST)/unknown_cell.odb
 	@echo "reports-selftest: PASS, every report failed on its bad input"

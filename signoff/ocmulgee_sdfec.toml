@@ -1,5 +1,5 @@
 # ocmulgee_sdfec: the implementation's part of the sign-off configuration.
-# The specification's limits, and the supply feed points that flow/scripts/power_sources.tcl
+# The specification's limits, and the supply feed points that flow/lib/power_sources.tcl
 # generates from the floorplan database
 include = ["signoff/ocmulgee_sdfec.limits.toml", "signoff/ocmulgee_sdfec.power.toml"]
 design = "design.json"

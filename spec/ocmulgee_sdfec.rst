@@ -585,7 +585,8 @@ Clock gating and idle
 
 Four root clock gates, built from the kit's ICG cell, feed the row engine, the
 diagonal engine, the bank datapath (banks and their registers) and the output
-path. Each gate's enable comes directly from a flop beside the gate. The flop is
+path. The gates stand together beside the ``clk`` pin, at the root of the
+tree, and each gate's enable comes directly from a flop in the row above it. The flop is
 loaded one cycle ahead of the first clock edge it must pass, from lane state:
 ``in_valid`` at the port, a pending block, or an engine countdown. The enable
 flops reset to 1, so every gated register sees the synchronous reset (design

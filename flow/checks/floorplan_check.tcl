@@ -17,7 +17,7 @@ proc verdict {passed} {
 }
 
 # Inputs
-foreach key {PLACED_ODB FLOORPLAN_ODB FLOW_SCRIPTS} {
+foreach key {PLACED_ODB FLOORPLAN_ODB FLOW_LIB_DIR FLOW_SETUP} {
     if {![info exists ::env($key)] || ![file exists $::env($key)]} {
         report FAIL inputs "$key is not set or does not exist"
         puts "floorplan check: $failures failed"
@@ -242,9 +242,21 @@ proc layer_number {name} {
 }
 
 # Layer settings in the flow's scripts: set_routing_layers -signal and
-# -clock ranges, and the routers' -top_routing_layer
+# -clock ranges, and the routers' -top_routing_layer. A value written as a
+# variable ($name or $::name) is read from the block's set-up; one that the
+# set-up does not define fails.
+source $::env(FLOW_SETUP)
+proc setting_value {token} {
+    if {![regexp {^\$(?:::)?(\w+)$} $token -> name]} {
+        return $token
+    }
+    if {![info exists ::$name]} {
+        return "undefined:$name"
+    }
+    return [set ::$name]
+}
 set settings {}
-foreach path [lsort [glob -nocomplain [file join $::env(FLOW_SCRIPTS) *.tcl]]] {
+foreach path [lsort [glob -nocomplain [file join $::env(FLOW_LIB_DIR) *.tcl]]] {
     set channel [open $path]
     set number 0
     foreach line [split [read $channel] "\n"] {
@@ -253,18 +265,19 @@ foreach path [lsort [glob -nocomplain [file join $::env(FLOW_SCRIPTS) *.tcl]]] {
         if {[regexp {^\s*set_routing_layers\s} $line]} {
             foreach option {-signal -clock} {
                 if {[regexp -- "$option\\s+(\\S+)" $line -> range]} {
+                    set range [setting_value $range]
                     lappend settings [list $place $option [lindex [split $range -] end]]
                 }
             }
         }
         if {[regexp -- {-top_routing_layer\s+(\S+)} $line -> layer]} {
-            lappend settings [list $place -top_routing_layer $layer]
+            lappend settings [list $place -top_routing_layer [setting_value $layer]]
         }
     }
     close $channel
 }
 if {![llength $settings]} {
-    report FAIL routing_layers "no routing layer setting in $::env(FLOW_SCRIPTS)"
+    report FAIL routing_layers "no routing layer setting in $::env(FLOW_LIB_DIR)"
 } else {
     set highest 0
     set where {}

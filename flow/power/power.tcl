@@ -43,7 +43,8 @@ if {$spef ne ""} {
   read_spef $spef
   set parasitics "extracted $spef"
 } else {
-  source $::env(FLOW_SCRIPTS)/parasitics.tcl
+  source $::env(FLOW_SETUP)
+  set_block_parasitics
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }

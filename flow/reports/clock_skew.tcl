@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] corner_libraries.tcl]
 set report clock_skew
 set database_path [input_file $report REPORT_DB]
 set report_path [output_file $report REPORT_FILE]
-foreach key {REPORT_MODE REPORT_CORNER FLOW_CONSTRAINTS FLOW_SCRIPTS FLOW_LIB FLOW_HOME} {
+foreach key {REPORT_MODE REPORT_CORNER FLOW_CONSTRAINTS FLOW_SETUP FLOW_LIB FLOW_HOME} {
   if {![info exists ::env($key)] || $::env($key) eq ""} {
     report_fail $report "$key is not set"
   }
@@ -27,7 +27,8 @@ if {[ord::get_db_block] eq "NULL"} {
   report_fail $report "$database_path holds no design"
 }
 read_corner_libraries $corner
-source $::env(FLOW_SCRIPTS)/parasitics.tcl
+source $::env(FLOW_SETUP)
+set_block_parasitics
 if {abs([sta::time_sta_ui 1e-12] - 1.0) > 1e-6} {
   report_fail $report "the libraries' time unit is not 1 ps"
 }

@@ -1,5 +1,5 @@
-# Liberty views of one corner, the same files that the flow's libraries.tcl
-# reads for it. The clock report loads one corner a session, so that no
+# Liberty views of one corner, the same files that the block set-up's
+# read_block_libraries reads for it. The clock report loads one corner a session, so that no
 # latency mixes two corners.
 proc read_corner_libraries {corner} {
   set kit_corners {slow SS fast FF}

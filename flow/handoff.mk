@@ -1,0 +1,195 @@
+# Hand-off views for chip integration: GDS, abstract LEF, netlist, constraints
+# by mode, timing models at SS and FF, and the run's idle-power and
+# slice-placement reports, all in one folder.
+#
+# The views read the flow's final results as they stand and build none of
+# them: run 'make final' (and 'make reports idle-power') first. The inputs are
+# named by absolute path, so that make never takes them for the flow's own
+# targets and reruns a stage. FLOW_SETUP names the block setup file that loads
+# the libraries of the corners in FLOW_CORNERS and the wire parasitics.
+
+FLOW_OUT ?= build/flow
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_LIB ?= $(FLOW_OUT)/lib
+FLOW_CONSTRAINTS ?= flow/constraints
+PYTHON ?= python3
+
+HANDOFF_OUT ?= build/handoff
+# Logs, raw tool output and the self-test's copies, kept out of the hand-off
+HANDOFF_WORK ?= $(HANDOFF_OUT)-work
+# The run that the layout comes from, written into the constraints' header
+HANDOFF_RUN ?= $(notdir $(abspath $(FLOW_OUT)))
+HANDOFF_DESIGN := ocmulgee_sdfec
+HANDOFF_SCRIPTS := flow/handoff
+HANDOFF_MODES := func shift
+# The mode that the timing models are written in
+HANDOFF_MODEL_MODE := func
+# Inputs held by case analysis, and inputs without a hold check, in the
+# model's mode (ocmulgee_sdfec_func.sdc)
+HANDOFF_MODEL_CONSTANTS := test_mode scan_en
+HANDOFF_MODEL_NO_HOLD := rst_n
+
+HANDOFF_FROM := $(abspath $(FLOW_OUT))
+HANDOFF_ODB := $(HANDOFF_FROM)/final.odb
+HANDOFF_DEF := $(HANDOFF_FROM)/final.def
+HANDOFF_SPEF := $(HANDOFF_FROM)/final.spef
+HANDOFF_NETLIST_SOURCE := $(HANDOFF_FROM)/final.v
+HANDOFF_GDS_SOURCE := $(HANDOFF_FROM)/final.gds
+HANDOFF_IDLE_POWER_SOURCE ?= $(HANDOFF_FROM)/reports/own/idle_power.txt
+HANDOFF_SLICE_SOURCE ?= $(HANDOFF_FROM)/reports/own/slice_placement.txt
+
+HANDOFF_GDS := $(HANDOFF_OUT)/$(HANDOFF_DESIGN).gds.gz
+HANDOFF_LEF := $(HANDOFF_OUT)/$(HANDOFF_DESIGN).lef
+HANDOFF_NETLIST := $(HANDOFF_OUT)/$(HANDOFF_DESIGN).v
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_OUT)/$(HANDOFF_DESIGN)_$(mode).sdc)
+HANDOFF_LIBS := $(HANDOFF_OUT)/$(HANDOFF_DESIGN)_ss.lib $(HANDOFF_OUT)/$(HANDOFF_DESIGN)_ff.lib
+HANDOFF_REPORTS := $(HANDOFF_OUT)/idle_power.txt $(HANDOFF_OUT)/slice_placement.txt
+HANDOFF_VIEWS := $(HANDOFF_GDS) $(HANDOFF_GDS).sha256 $(HANDOFF_LEF) $(HANDOFF_NETLIST) \
+  $(HANDOFF_SDCS) $(HANDOFF_LIBS) $(HANDOFF_REPORTS)
+
+# Kit corner of each model: ss is the flow's slow corner, ff its fast one
+handoff_corner_ss := slow
+handoff_corner_ff := fast
+
+HANDOFF_OPENROAD = env FLOW_SETUP=$(abspath $(FLOW_SETUP)) FLOW_LIB=$(abspath $(FLOW_LIB)) FLOW_BLOCK=$(abspath $(FLOW_BLOCK)) \
+  FLOW_HOME=$(FLOW_HOME) openroad -threads 4 -no_init -exit
+
+# Step runner: log to a file, show its tail on failure
+# $(1): log file, $(2): command
+define handoff_step
+	@mkdir -p $(HANDOFF_WORK)/logs $(HANDOFF_OUT)
+	@$(2) > $(1) 2>&1 || { tail -n 30 $(1); echo "handoff: FAIL, see $(1)"; exit 1; }
+	@tail -n 1 $(1)
+endef
+
+# The OpenROAD steps need the block setup file
+define handoff_need_setup
+	@test -n "$(FLOW_SETUP)" || { echo "handoff: FAIL, FLOW_SETUP names no block setup file"; exit 1; }
+	@test -f "$(FLOW_SETUP)" || { echo "handoff: FAIL, FLOW_SETUP $(FLOW_SETUP) does not exist"; exit 1; }
+endef
+
+.PHONY: handoff handoff-check handoff-check-selftest
+
+# One OpenROAD session at a time, each on 4 threads
+.NOTPARALLEL: handoff handoff-check handoff-check-selftest
+
+handoff: $(HANDOFF_VIEWS)
+	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF_OUT) from $(FLOW_OUT)"
+
+# GDS: gzip -n leaves out the name and date, so equal layouts give equal bytes
+$(HANDOFF_GDS): $(HANDOFF_GDS_SOURCE)
+	@mkdir -p $(@D)
+	gzip -n -9 -c $< > $@.new
+	@mv $@.new $@
+
+$(HANDOFF_GDS).sha256: $(HANDOFF_GDS)
+	cd $(@D) && sha256sum $(notdir $<) > $(notdir $@).new && mv $(notdir $@).new $(notdir $@)
+
+# Abstract: OpenROAD's, then the supply straps as pins and the obstructions
+$(HANDOFF_WORK)/lef/facts.txt: $(HANDOFF_ODB) $(HANDOFF_SCRIPTS)/abstract_lef.tcl $(HANDOFF_SCRIPTS)/handoff_common.tcl
+	$(call handoff_step,$(HANDOFF_WORK)/logs/abstract_lef.log,env HANDOFF_ODB=$(HANDOFF_ODB) \
+	  HANDOFF_RAW_LEF=$(HANDOFF_WORK)/lef/raw.lef HANDOFF_LEF_FACTS=$@ \
+	  openroad -threads 4 -no_init -exit $(HANDOFF_SCRIPTS)/abstract_lef.tcl)
+
+$(HANDOFF_LEF): $(HANDOFF_WORK)/lef/facts.txt $(HANDOFF_SCRIPTS)/abstract_lef_post.py
+	$(call handoff_step,$(HANDOFF_WORK)/logs/abstract_lef_post.log,$(PYTHON) $(HANDOFF_SCRIPTS)/abstract_lef_post.py \
+	  $(HANDOFF_WORK)/lef/raw.lef $< $@.new)
+	@mv $@.new $@
+
+$(HANDOFF_NETLIST): $(HANDOFF_NETLIST_SOURCE)
+	@mkdir -p $(@D)
+	cp $< $@.new
+	@mv $@.new $@
+
+# Constraints: the mode's SDC resolved on the routed block, then cut to the ports
+$(HANDOFF_WORK)/sdc/%_written.sdc: $(FLOW_CONSTRAINTS)/$(HANDOFF_DESIGN)_%.sdc $(HANDOFF_ODB) $(HANDOFF_SPEF) \
+    $(HANDOFF_SCRIPTS)/mode_constraints.tcl $(HANDOFF_SCRIPTS)/handoff_common.tcl
+	$(handoff_need_setup)
+	$(call handoff_step,$(HANDOFF_WORK)/logs/constraints_$*.log,env FLOW_CORNERS="slow fast" HANDOFF_MODE=$* \
+	  HANDOFF_SDC=$< HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_WRITTEN_SDC=$@ \
+	  HANDOFF_ARRIVAL=$(HANDOFF_WORK)/sdc/$*_arrival.txt $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/mode_constraints.tcl)
+
+$(HANDOFF_OUT)/$(HANDOFF_DESIGN)_%.sdc: $(HANDOFF_WORK)/sdc/%_written.sdc $(HANDOFF_NETLIST_SOURCE) \
+    $(HANDOFF_SCRIPTS)/integrator_sdc.py $(HANDOFF_SCRIPTS)/handoff_check.py
+	$(call handoff_step,$(HANDOFF_WORK)/logs/integrator_sdc_$*.log,$(PYTHON) $(HANDOFF_SCRIPTS)/integrator_sdc.py \
+	  --written $< --arrival $(HANDOFF_WORK)/sdc/$*_arrival.txt --mode $* \
+	  --source $(FLOW_CONSTRAINTS)/$(HANDOFF_DESIGN)_$*.sdc --run $(HANDOFF_RUN) \
+	  --netlist $(HANDOFF_NETLIST_SOURCE) --module $(HANDOFF_DESIGN) --output $@.new)
+	@mv $@.new $@
+
+# Timing models: the model mode's SDC without its driving cell, one OpenROAD
+# session a corner with only that corner's libraries, then VDD and VSS as pg_pins
+$(HANDOFF_WORK)/model/model.sdc: $(FLOW_CONSTRAINTS)/$(HANDOFF_DESIGN)_$(HANDOFF_MODEL_MODE).sdc $(HANDOFF_SCRIPTS)/model_sdc.py
+	$(call handoff_step,$(HANDOFF_WORK)/logs/model_sdc.log,$(PYTHON) $(HANDOFF_SCRIPTS)/model_sdc.py $< $@)
+
+$(HANDOFF_WORK)/model/%.lib: $(HANDOFF_WORK)/model/model.sdc $(HANDOFF_ODB) $(HANDOFF_SPEF) \
+    $(HANDOFF_SCRIPTS)/timing_model.tcl $(HANDOFF_SCRIPTS)/handoff_common.tcl
+	$(handoff_need_setup)
+	$(call handoff_step,$(HANDOFF_WORK)/logs/timing_model_$*.log,env FLOW_CORNERS=$(handoff_corner_$*) \
+	  HANDOFF_SDC=$< HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_SPEF) \
+	  HANDOFF_LIBRARY=$(HANDOFF_DESIGN)_$* HANDOFF_LIB=$@ $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/timing_model.tcl)
+
+$(HANDOFF_OUT)/$(HANDOFF_DESIGN)_%.lib: $(HANDOFF_WORK)/model/%.lib $(HANDOFF_SCRIPTS)/liberty_supply_pins.py
+	$(call handoff_step,$(HANDOFF_WORK)/logs/liberty_supply_pins_$*.log,$(PYTHON) \
+	  $(HANDOFF_SCRIPTS)/liberty_supply_pins.py $< $@.new)
+	@mv $@.new $@
+
+.PRECIOUS: $(HANDOFF_WORK)/sdc/%_written.sdc $(HANDOFF_WORK)/model/%.lib
+
+# The run's reports, as the flow's own report targets wrote them
+$(HANDOFF_OUT)/idle_power.txt: $(HANDOFF_IDLE_POWER_SOURCE)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_OUT)/slice_placement.txt: $(HANDOFF_SLICE_SOURCE)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Check: every view is there and not empty, the GDS matches its digest, the
+# LEF's pins equal the netlist's ports and the DEF's pin shapes, and the
+# timing models are complete and ordered slow over fast
+handoff-check: $(HANDOFF_VIEWS)
+	@for view in $(HANDOFF_VIEWS); do \
+	  test -s $$view || { echo "handoff-check: FAIL, $$view is missing or empty"; exit 1; }; \
+	done
+	@cd $(HANDOFF_OUT) && sha256sum --quiet -c $(notdir $(HANDOFF_GDS)).sha256 \
+	  || { echo "handoff-check: FAIL, the GDS does not match its SHA-256"; exit 1; }
+	$(PYTHON) $(HANDOFF_SCRIPTS)/handoff_check.py --lef $(HANDOFF_LEF) --netlist $(HANDOFF_NETLIST) \
+	  --def $(HANDOFF_DEF) --macro $(HANDOFF_DESIGN)
+	$(PYTHON) $(HANDOFF_SCRIPTS)/liberty_check.py --slow $(HANDOFF_OUT)/$(HANDOFF_DESIGN)_ss.lib \
+	  --fast $(HANDOFF_OUT)/$(HANDOFF_DESIGN)_ff.lib --netlist $(HANDOFF_NETLIST) --module $(HANDOFF_DESIGN) \
+	  --constant $(HANDOFF_MODEL_CONSTANTS) --no-hold $(HANDOFF_MODEL_NO_HOLD)
+
+# Self-test: the pin check on bad copies of the LEF, on a missing LEF, and
+# the model check with the fast model in the slow one's place. Each must fail
+# for its reason.
+# $(1): case name, $(2): command, $(3): text that the failure must print
+HANDOFF_SELFTEST := $(HANDOFF_WORK)/selftest
+HANDOFF_CHECK_LEF = $(PYTHON) $(HANDOFF_SCRIPTS)/handoff_check.py --netlist $(HANDOFF_NETLIST) \
+  --def $(HANDOFF_DEF) --macro $(HANDOFF_DESIGN) --lef
+
+define handoff_expect_failure
+	@if $(2) > $(HANDOFF_SELFTEST)/$(1).log 2>&1; then \
+	  echo "handoff-check-selftest: $(1) passed a bad input"; exit 1; fi
+	@grep -qF '$(3)' $(HANDOFF_SELFTEST)/$(1).log || { \
+	  echo "handoff-check-selftest: $(1) failed, but not with '$(3)'"; tail -5 $(HANDOFF_SELFTEST)/$(1).log; exit 1; }
+	@echo "handoff-check-selftest: $(1) fails as it must: $$(grep -m1 -F '$(3)' $(HANDOFF_SELFTEST)/$(1).log)"
+endef
+
+handoff-check-selftest: $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_LIBS)
+	@rm -rf $(HANDOFF_SELFTEST)
+	@mkdir -p $(HANDOFF_SELFTEST)
+	@$(PYTHON) $(HANDOFF_SCRIPTS)/selftest_lef.py $(HANDOFF_LEF) $(HANDOFF_SELFTEST)
+	@$(HANDOFF_CHECK_LEF) $(HANDOFF_LEF) > $(HANDOFF_SELFTEST)/good.log 2>&1 \
+	  || { echo "handoff-check-selftest: the check fails on the good LEF"; tail -5 $(HANDOFF_SELFTEST)/good.log; exit 1; }
+	$(call handoff_expect_failure,dropped_pin,$(HANDOFF_CHECK_LEF) $(HANDOFF_SELFTEST)/dropped_pin.lef,netlist port in_data[5] has no LEF pin)
+	$(call handoff_expect_failure,moved_pin,$(HANDOFF_CHECK_LEF) $(HANDOFF_SELFTEST)/moved_pin.lef,in_valid: DEF shape)
+	$(call handoff_expect_failure,flipped_direction,$(HANDOFF_CHECK_LEF) $(HANDOFF_SELFTEST)/flipped_direction.lef,out_valid: netlist OUTPUT)
+	$(call handoff_expect_failure,missing_strap,$(HANDOFF_CHECK_LEF) $(HANDOFF_SELFTEST)/missing_strap.lef,VDD: DEF shape M9)
+	$(call handoff_expect_failure,truncated,$(HANDOFF_CHECK_LEF) $(HANDOFF_SELFTEST)/truncated.lef,has no complete MACRO)
+	$(call handoff_expect_failure,missing_lef,$(HANDOFF_CHECK_LEF) $(HANDOFF_SELFTEST)/absent.lef,be read: No such file)
+	$(call handoff_expect_failure,fast_model_as_slow,$(PYTHON) $(HANDOFF_SCRIPTS)/liberty_check.py \
+	  --slow $(HANDOFF_OUT)/$(HANDOFF_DESIGN)_ff.lib --fast $(HANDOFF_OUT)/$(HANDOFF_DESIGN)_ff.lib \
+	  --netlist $(HANDOFF_NETLIST) --module $(HANDOFF_DESIGN) --constant $(HANDOFF_MODEL_CONSTANTS) \
+	  --no-hold $(HANDOFF_MODEL_NO_HOLD),liberty-check: FAIL)
+	@echo "handoff-check-selftest: PASS, the check failed on every bad input"
