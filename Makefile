@@ -30,8 +30,8 @@ model:
 # The whole sign-off from a clean checkout: the flow to GDS, the project's
 # own checks on the routed design, then every check of the sign-off command.
 # signoff-record renews runs/signoff.csv from a whole run.
-SIGNOFF_OWN_CHECKS = scan-test-final scan-test-broken reports reports-selftest power-sources-check \
-  idle-power idle-power-selftest
+SIGNOFF_OWN_CHECKS = tie-check tie-check-selftest scan-test-final scan-test-broken reports reports-selftest \
+  power-sources-check idle-power idle-power-selftest handoff handoff-check handoff-check-selftest
 
 signoff: final $(SIGNOFF_OWN_CHECKS)
 	signoff run $(SIGNOFF_CONFIG)
@@ -89,3 +89,16 @@ tie-check-selftest: synth
 	@grep -q '^wide' $(FLOW_OUT)/reports/1_synth_tie_fanout_selftest.txt || \
 	  { echo "tie check selftest: no wide tie net listed"; exit 1; }
 	@echo "tie check selftest: the check fails with a limit of 0 loads"
+
+# The committed hand-off folder: the views that sign-off's rebuilt check
+# compares with the ones just built (signoff/ocmulgee_sdfec.toml). The GDS
+# stays out of it for its size; its SHA-256 is committed and the README
+# names it.
+HANDOFF_COMMITTED := handoff
+HANDOFF_COMMITTED_VIEWS := ocmulgee_sdfec.lef ocmulgee_sdfec_ss.lib ocmulgee_sdfec_ff.lib ocmulgee_sdfec.v.gz \
+  ocmulgee_sdfec_func.sdc ocmulgee_sdfec_shift.sdc ocmulgee_sdfec.gds.gz.sha256 idle_power.txt slice_placement.txt
+
+.PHONY: handoff-commit
+handoff-commit: handoff handoff-check
+	mkdir -p $(HANDOFF_COMMITTED)
+	cd $(HANDOFF_OUT) && cp $(HANDOFF_COMMITTED_VIEWS) $(abspath $(HANDOFF_COMMITTED))/

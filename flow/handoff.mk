@@ -44,7 +44,7 @@ HANDOFF_NETLIST := $(HANDOFF_OUT)/$(HANDOFF_DESIGN).v
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_OUT)/$(HANDOFF_DESIGN)_$(mode).sdc)
 HANDOFF_LIBS := $(HANDOFF_OUT)/$(HANDOFF_DESIGN)_ss.lib $(HANDOFF_OUT)/$(HANDOFF_DESIGN)_ff.lib
 HANDOFF_REPORTS := $(HANDOFF_OUT)/idle_power.txt $(HANDOFF_OUT)/slice_placement.txt
-HANDOFF_VIEWS := $(HANDOFF_GDS) $(HANDOFF_GDS).sha256 $(HANDOFF_LEF) $(HANDOFF_NETLIST) \
+HANDOFF_VIEWS := $(HANDOFF_GDS) $(HANDOFF_GDS).sha256 $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_NETLIST).gz \
   $(HANDOFF_SDCS) $(HANDOFF_LIBS) $(HANDOFF_REPORTS)
 
 # Kit corner of each model: ss is the flow's slow corner, ff its fast one
@@ -99,6 +99,12 @@ $(HANDOFF_LEF): $(HANDOFF_WORK)/lef/facts.txt $(HANDOFF_SCRIPTS)/abstract_lef_po
 $(HANDOFF_NETLIST): $(HANDOFF_NETLIST_SOURCE)
 	@mkdir -p $(@D)
 	cp $< $@.new
+	@mv $@.new $@
+
+# The netlist compressed without a name or date, so that its bytes repeat;
+# this is the copy that the project commits
+$(HANDOFF_NETLIST).gz: $(HANDOFF_NETLIST)
+	gzip -n -9 -c $< > $@.new
 	@mv $@.new $@
 
 # Constraints: the mode's SDC resolved on the routed block, then cut to the ports

@@ -9,7 +9,7 @@
 set eco_rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 set eco_cut_ohms {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 
-# Corners of libraries.tcl: setup is judged at SS (slow), hold at FF (fast)
+# Corners of the set-up: setup is judged at SS (slow), hold at FF (fast)
 set eco_corners {slow fast}
 set eco_setup_corner slow
 set eco_hold_corner fast
@@ -27,7 +27,5 @@ set eco_repair_tns 100
 # repair alone, as in the clock and global-route stages
 set eco_hold_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
 
-# Layers of detailed routing: signals on M2 to M7, clocks on M4 to M7
-set eco_signal_layers M2-M7
-set eco_clock_layers M4-M7
+# Detailed routing keeps the set-up's layers (signal_layers, clock_layers)
 set eco_router_iterations 64

@@ -92,7 +92,7 @@ puts "eco: [llength $touched] touched nets, $destroyed wires destroyed, [llength
 # no iteration cleared, and the router then crashed writing its access
 # points back.
 set_thread_count $::env(FLOW_THREADS)
-set_routing_layers -signal $eco_signal_layers -clock $eco_clock_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -output_drc $drc_file -droute_end_iter $eco_router_iterations -verbose 1
 set antennas [check_antennas -report_file $eco_dir/eco_antennas.txt]
 if {$antennas > 0} {
