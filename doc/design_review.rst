@@ -42,7 +42,7 @@ names the commit and run of every figure.
      - high
      - Gate-enable flops reset to 1; minimum reset length stated.
      - gate-level simulation from random and all-ones starts; bench check that outputs are 0 and known after reset
-     - open: gate-level simulation not run yet; the bench checks outputs from the fourth reset edge
+     - done: sign-off ``gatesim`` passed 22 of 22 in run first-pass-3 (synthesized and final netlists, three random starts and all ones)
    * - R5
      - The new extrinsic value was the a-posteriori value: R = +5, M_D = 0, M_c = 6, alpha 8/16 gave +3 instead of +1.
      - high
@@ -96,7 +96,7 @@ names the commit and run of every figure.
      - medium
      - The project's own model with the LEF's pins.
      - engine unit bench; sign-off macros check
-     - done in the engine unit bench; the sign-off macros check is open
+     - done: engine unit bench; sign-off ``macros`` passed in run first-pass-3
    * - P2
      - The plan's W (about 50), D (about 53) and L (about 1,073) did not follow from a pipeline; with E = 64 the stage needs W = 67, D = 70, Lb = 1,022 and L = 1,093, and the tolerance is 142 cycles, not about 150.
      - low
@@ -106,9 +106,9 @@ names the commit and run of every figure.
    * - P3
      - The first synthesis gives 61,643 cells at NLRP 3, against about 43,000 in the plan; the two selection units are 25,500 of them. The placed count before the clock tree is 59,456, above the planned 50,000.
      - medium
-     - NLRP 3, the smallest accepted value, comes nearest; no function is cut to reach the figure. The selection unit's area is open.
-     - cells by unit at synthesis and after placement
-     - open
+     - NLRP 3, the smallest accepted value, comes nearest; no function is cut to reach the figure. The specification's size estimate is corrected from the first synthesis count: about 61,000 synthesized cells at NLRP 3, the two selection units about 26,000 (README, Size).
+     - cells by unit at synthesis and after placement; own cell-count report by kind
+     - corrected estimate stated; the planned 50,000 is not reached
    * - P4
      - Three mutants of the first draw survive every bench run: the eighth-ranked candidate's position decode, one ordering compare of the candidate list (list positions 1 to 7), and the row store's write enable stuck at 1. At NLRP 3 at most seven of the eight patterns can be valid (two valid patterns one flip apart decode to one codeword, since the code distance is 6), so the eighth rank is always empty; the ordering compare cannot move a competitor's metric; the store's extra writes land in slots that are rewritten before they are read.
      - low
@@ -120,4 +120,40 @@ names the commit and run of every figure.
      - low
      - The flow's placement check runs in func only; sign-off times the gated registers itself.
      - signoff --early in both modes
+     - done
+   * - C1
+     - Run first-pass-3: one TIELOx1 cell drove 92 inputs in ``u_diag/u_rel/u_sort`` (65 pins over the 0.32 ns slew limit, worst 0.48 ns); synthesis left 14 tie nets with more than 8 loads, constants that module boundaries kept from folding.
+     - high
+     - Synthesis pushes constants across module boundaries (``opt_hier``) and maps one tie cell to each constant input; tie cells on unread ports and cells that drive nothing are removed, and the first database stops on an undriven net.
+     - ``make tie-check`` (at most 4 loads a tie net) in CI, failing on first-pass-3's netlist (21 tie nets over 4 loads, ``runs/closure/tie_check_first_pass_3.txt``); sign-off ``electrical`` in run closure-1
+     - done
+   * - C2
+     - Run first-pass-3's clock tree: 173 ps of skew at SS within ``clk``, 7 to 12 buffer stages, 367 ps mean insertion, and 4,421 hold buffers with the chains stitched before the tree.
+     - medium
+     - Clock plan in the clock document (Clock tree): root gates at the ``clk`` pin, SLVT tree, macro clocks one level ahead, leaf balancing, chains stitched by clock leaf after the tree, 5 ps hold margin before the ECO stage.
+     - own clock skew report and hold-buffer count in run closure-1 (README)
+     - done in part: hold buffers and skew met; mean insertion at SS is over 300 ps (README)
+   * - C3
+     - Run first-pass-3's static drop read 1.99% on VDD and 1.33% on VSS against 2%, since a VDD bump landed on one M9 strap and a VSS bump on two.
+     - medium
+     - Bump columns midway between a VDD and a VSS strap, rows 35 um apart: each pad lands on two straps of its rail, 10 bumps a rail. The feed model is stated in the floorplan document as an assumption that the chip must meet.
+     - sign-off ``ir`` on first-pass-3's layout with the new feed (1.43% and 1.53%) and in run closure-1
+     - done
+   * - C4
+     - No scripted ECO stage; a hand ECO on first-pass-3's routed database stopped in detailed routing on the clock net (DRT-0206), whose pin sat off the M5 track grid (DRT-0422).
+     - medium
+     - ECO stage in ``make`` between detailed route and final, on parasitics extracted as sign-off extracts; the ``clk`` pin's centre on a track.
+     - ECO report and slice report of run closure-1; ``make eco-planted``
+     - done (README names what the planted run showed)
+   * - C5
+     - The flow mixed procedures, stage scripts and block figures in one folder, where the requirements ask for a library with the block's setup, floorplan, clock and ECO files.
+     - low
+     - ``flow/lib`` holds procedures and stage scripts without block data; ``flow/block`` holds the four files, each figure with its source. At placement the split repeats first-pass-3 exactly.
+     - comparison of every report through global route and the final stage against first-pass-3 (identical); floorplan check in CI
+     - done
+   * - C6
+     - The outline followed each synthesis, so any netlist change moved the die.
+     - low
+     - The outline is held fixed at the frozen netlist's 54% outline (die 197.964 x 142.020 um, 28,115 um2, the specification's goal); the floorplan reports the starting utilization and stops outside 52% to 56%.
+     - sign-off ``goals`` (``die_area_um2``) and the floorplan check in run closure-1
      - done
