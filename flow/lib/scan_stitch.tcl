@@ -233,8 +233,9 @@ proc stitch_scan_chains {} {
 
     # The RTL ties scan_out low, through a port buffer or directly. The chain's
     # last flop takes the tie's place: at the port buffer's input where there is
-    # one, so that the port keeps its buffer, else at the port itself. A tie
-    # cell left driving nothing goes.
+    # one, so that the port keeps its buffer; else the port gets a buffer of its
+    # own at its pin, since a port must not meet logic directly. A tie cell
+    # left driving nothing goes.
     set port_net [$out_port getNet]
     set port_driver ""
     if {$port_net ne "NULL"} {
@@ -251,7 +252,17 @@ proc stitch_scan_chains {} {
     } else {
       set tie_net $port_net
       $out_port disconnect
-      $out_port connect $previous
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_port_buffer] "scan_out_buffer_$chain"]
+      set buffered [odb::dbNet_create $block "scan_out_buffered_$chain"]
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm Y] connect $buffered
+      $out_port connect $buffered
+      set pin_box [$out_port getBBox]
+      set core [$block getCoreArea]
+      set x [expr {max([$core xMin], min([$core xMax] - 1000, [$pin_box xMin]))}]
+      set y [expr {max([$core yMin], min([$core yMax] - 1000, [$pin_box yMin]))}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
     }
     if {$tie_net ne "NULL"} {
       lappend tie_nets $tie_net

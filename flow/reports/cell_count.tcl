@@ -16,7 +16,7 @@ if {$block eq "NULL"} {
 set added_kinds {
   {clock_tree  {clkbuf_* clkload* delaybuf_* clock_balance_* port_skew_* macro_clk_* max_length*}}
   {hold        {hold*}}
-  {port        {input* output* scan_in_buffer_*}}
+  {port        {input* output* scan_in_buffer_* scan_out_buffer_*}}
   {repair      {place* load_slew* wire* rebuffer* split* gate_clone* rsz_*}}
 }
 
