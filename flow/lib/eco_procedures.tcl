@@ -182,6 +182,28 @@ proc eco::hold_clock_nets {block} {
   return $count
 }
 
+# Names of the cells with a pin on a clock net
+proc eco::clock_net_cells {block} {
+  set names [dict create]
+  foreach net [eco::clock_nets $block] {
+    foreach iterm [$net getITerms] {
+      dict set names [[$iterm getInst] getName] 1
+    }
+  }
+  return [dict keys $names]
+}
+
+# dont_touch set (1) or lifted (0) on the named cells
+proc eco::set_cells_dont_touch {block names on} {
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: no cell $name"
+    }
+    $inst setDoNotTouch $on
+  }
+}
+
 # A cell with a pin on a clock net that repair resized takes its master of
 # the snapshot back: its pin shapes then stay under the clock wire, which
 # keeps its route. (dont_touch on such cells would also bar buffers before

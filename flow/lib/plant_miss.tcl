@@ -71,6 +71,10 @@ while {[eco::worst_slack slow max] > $setup_miss && [llength $swapped] < $max_sw
     lappend swapped [$inst getName]
     incr swapped_now
     lappend lines "setup: [$inst getName] $master -> $twin"
+    # One cell at a time, so that the miss stays near the planted amount
+    if {[eco::worst_slack slow max] <= $setup_miss} {
+      break
+    }
   }
   if {$swapped_now == 0} {
     break
