@@ -27,5 +27,10 @@ set eco_repair_tns 100
 # repair alone, as in the clock and global-route stages
 set eco_hold_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
 
+# The kit's registers, scan registers, clock gates and latches: barred from
+# slew and setup repair, so that no cell on a clock net is resized (the
+# global router would route its clock net again)
+set eco_register_cells {DFF* SDF* ICG* DHL* DLL*}
+
 # Detailed routing keeps the set-up's layers (signal_layers, clock_layers)
 set eco_router_iterations 64

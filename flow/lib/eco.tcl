@@ -54,18 +54,18 @@ set clock_record [eco::clock_wires $block]
 set unrouted_before [eco::unrouted_nets $block]
 
 # Repair, in the order of the clock stage: slew and capacitance, setup, hold.
-# The cells on clock nets (registers, clock gates, macros, tree buffers) are
-# not resized by the slew and setup repair: a master swapped back afterwards
-# still marks its clock net for the global router, which then destroys the
-# net's wire (a resized register did so on clknet_leaf_24_diag_clk in the
-# first clean-checkout closure run). Repair buffers their output nets instead.
-# Hold repair puts buffers before their data pins and runs with them free.
+# The register and clock-gate cells (the block file's list) are barred from
+# slew and setup repair, so that no cell on a clock net changes master: a
+# master swapped back afterwards still marks its clock net for the global
+# router, which then destroys the net's wire (a resized register did so on
+# clknet_leaf_24_diag_clk in the first clean-checkout closure run). Marking
+# those cells dont_touch instead stopped repair_design (RSZ-3006: no buffer
+# before a dont_touch load). Hold repair runs with them free.
 global_route -start_incremental
-set clock_cells [eco::clock_net_cells $block]
-eco::set_cells_dont_touch $block $clock_cells 1
+set barred [eco::bar_cells $eco_register_cells]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -repair_tns $eco_repair_tns -skip_pin_swap
-eco::set_cells_dont_touch $block $clock_cells 0
+eco::free_cells $barred
 unset_dont_use [get_lib_cells $eco_hold_cells]
 repair_timing -hold -hold_margin $eco_hold_margin -repair_tns $eco_repair_tns
 set_dont_use [get_lib_cells $eco_hold_cells]
@@ -126,7 +126,7 @@ lappend lines "parasitics: extracted with [file tail $eco_rules] and sign-off's 
 lappend lines "setup at $eco_setup_corner, hold at $eco_hold_corner, slew and capacitance over both corners"
 lappend lines [eco::format_figures before $before]
 lappend lines [eco::format_figures after $after]
-lappend lines "clock nets held: $held, cells on clock nets kept from slew and setup repair: [llength $clock_cells]"
+lappend lines "clock nets held: $held, register and clock-gate cells barred from slew and setup repair: [llength $barred]"
 lappend lines "clock-net cells given their master back after hold repair: [llength $restored]"
 foreach kind {added resized moved removed} {
   lappend lines "cells $kind: [llength [dict get $changes $kind]]"

@@ -182,25 +182,31 @@ proc eco::hold_clock_nets {block} {
   return $count
 }
 
-# Names of the cells with a pin on a clock net
-proc eco::clock_net_cells {block} {
-  set names [dict create]
-  foreach net [eco::clock_nets $block] {
-    foreach iterm [$net getITerms] {
-      dict set names [[$iterm getInst] getName] 1
+# Library cells matching the patterns that are not yet dont_use become
+# dont_use; returns them for eco::free_cells. A pattern that matches no
+# library cell stops the stage.
+proc eco::bar_cells {patterns} {
+  set barred {}
+  foreach pattern $patterns {
+    set cells [get_lib_cells -quiet */$pattern]
+    if {[llength $cells] == 0} {
+      error "eco: no library cell matches $pattern"
+    }
+    foreach cell $cells {
+      if {![get_property $cell dont_use]} {
+        lappend barred $cell
+      }
     }
   }
-  return [dict keys $names]
+  if {[llength $barred] > 0} {
+    set_dont_use $barred
+  }
+  return $barred
 }
 
-# dont_touch set (1) or lifted (0) on the named cells
-proc eco::set_cells_dont_touch {block names on} {
-  foreach name $names {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      error "eco: no cell $name"
-    }
-    $inst setDoNotTouch $on
+proc eco::free_cells {cells} {
+  if {[llength $cells] > 0} {
+    unset_dont_use $cells
   }
 }
 
