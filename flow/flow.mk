@@ -188,7 +188,7 @@ $(FLOW_OUT)/7_3_eco.odb: $(FLOW_OUT)/7_3_eco.digest
 
 # 9. Fill, final database, netlist, parasitics, GDS and picture
 $(FLOW_OUT)/final.digest: $(FLOW_OUT)/7_3_eco.odb FORCE
-	$(call write_digest,$(FLOW_OUT)/7_3_eco.odb $(FLOW_LIB_DIR)/final.tcl $(FLOW_LIB_DIR)/gds.sh $(FLOW_LIB_DIR)/block_value.tcl \
+	$(call write_digest,$(FLOW_OUT)/7_3_eco.odb $(FLOW_LIB_DIR)/final.tcl $(FLOW_LIB_DIR)/gds.sh $(FLOW_LIB_DIR)/gds_no_timestamps.py $(FLOW_LIB_DIR)/block_value.tcl \
 	  $(FLOW_LIB_DIR)/final_picture.sh $(FLOW_LIB_DIR)/routed_image.py $(POST_CTS_COMMON),FLOW_THREADS)
 
 $(FLOW_OUT)/final.odb: $(FLOW_OUT)/final.digest

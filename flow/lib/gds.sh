@@ -36,3 +36,6 @@ GDS_ALLOW_EMPTY="$allow_empty" klayout -zz -rd design_name="$design" \
   -rd tech_file="$out/klayout.lyt" \
   -rd layer_map= \
   -r "$FLOW_HOME/util/def2stream.py"
+
+# Dates out, so that equal layouts give equal bytes
+"$python" "$(dirname "$0")/gds_no_timestamps.py" "$out/final.gds"

@@ -47,14 +47,18 @@ proc plant_on_clock {inst} {
 set swapped {}
 while {[eco::worst_slack slow max] > $setup_miss && [llength $swapped] < $max_swapped_cells} {
   set path [lindex [find_timing_paths -path_delay max -scenes slow -sort_by_slack -group_path_count 1] 0]
-  set swapped_now 0
+  # The path's cells are read by name before any swap: a swap frees the
+  # timer's path points (a later read of them crashed the session)
+  set names {}
   foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    set cells [get_cells -quiet -of_objects $pin]
-    if {[llength $cells] != 1} {
-      continue
+    set cells [get_cells -quiet -of_objects [get_property $point pin]]
+    if {[llength $cells] == 1} {
+      lappend names [get_full_name $cells]
     }
-    set inst [$block findInst [get_full_name $cells]]
+  }
+  set swapped_now 0
+  foreach name $names {
+    set inst [$block findInst $name]
     if {$inst eq "NULL" || [lsearch -exact $swapped [$inst getName]] >= 0 || [plant_on_clock $inst]} {
       continue
     }
