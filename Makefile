@@ -92,10 +92,10 @@ tie-check-selftest: synth
 
 # The committed hand-off folder: the views that sign-off's rebuilt check
 # compares with the ones just built (signoff/ocmulgee_sdfec.toml). The GDS
-# stays out of it for its size; its SHA-256 is committed and the README
-# names it.
+# is written without dates (flow/lib/gds_no_timestamps.py), so it is
+# compared too; its SHA-256 is committed beside it and the README names it.
 HANDOFF_COMMITTED := handoff
-HANDOFF_COMMITTED_VIEWS := ocmulgee_sdfec.lef ocmulgee_sdfec_ss.lib ocmulgee_sdfec_ff.lib ocmulgee_sdfec.v.gz \
+HANDOFF_COMMITTED_VIEWS := ocmulgee_sdfec.gds.gz ocmulgee_sdfec.lef ocmulgee_sdfec_ss.lib ocmulgee_sdfec_ff.lib ocmulgee_sdfec.v.gz \
   ocmulgee_sdfec_func.sdc ocmulgee_sdfec_shift.sdc ocmulgee_sdfec.gds.gz.sha256 idle_power.txt slice_placement.txt
 
 .PHONY: handoff-commit

@@ -1,17 +1,17 @@
 name,figure,value
 ocmulgee_sdfec,bench_bits_per_cycle,16
 ocmulgee_sdfec,bench_latency_cycles,1093
-ocmulgee_sdfec,cell_area_um2,8791.75
+ocmulgee_sdfec,cell_area_um2,8256.67
 ocmulgee_sdfec,core_area_um2,27385.1
 ocmulgee_sdfec,die_area_um2,28114.8
 ocmulgee_sdfec,excepted_endpoints,208
 ocmulgee_sdfec,exceptions,15
-ocmulgee_sdfec,hold_slack_ns,0.005704
+ocmulgee_sdfec,hold_slack_ns,0.005798
 ocmulgee_sdfec,max_delays_ns,1
 ocmulgee_sdfec,period_ns,1
-ocmulgee_sdfec,power_mw,46.2432
-ocmulgee_sdfec,setup_slack_ns,0.033783
-ocmulgee_sdfec,synth_cells,60890
+ocmulgee_sdfec,power_mw,47.3527
+ocmulgee_sdfec,setup_slack_ns,0.064749
+ocmulgee_sdfec,synth_cells,60373
 ocmulgee_sdfec,throughput_gbps,16
-ocmulgee_sdfec,timed_endpoints,34456
-ocmulgee_sdfec,wire_length_um,388500
+ocmulgee_sdfec,timed_endpoints,34032
+ocmulgee_sdfec,wire_length_um,379911

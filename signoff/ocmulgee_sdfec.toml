@@ -87,3 +87,25 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n asserts each domain's reset asynchronously and is released through that domain's two-flop reset synchronizer"
 
+
+# Hand-off views: the committed copies in handoff/ against the ones that
+# make handoff builds from this run (flow/handoff.mk)
+[[rebuilt]]
+committed = "handoff/ocmulgee_sdfec.lef"
+built = "build/handoff/ocmulgee_sdfec.lef"
+
+[[rebuilt]]
+committed = "handoff/ocmulgee_sdfec_*.lib"
+built = "build/handoff/ocmulgee_sdfec_*.lib"
+
+[[rebuilt]]
+committed = "handoff/ocmulgee_sdfec.v.gz"
+built = "build/handoff/ocmulgee_sdfec.v.gz"
+
+[[rebuilt]]
+committed = "handoff/ocmulgee_sdfec_*.sdc"
+built = "build/handoff/ocmulgee_sdfec_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/ocmulgee_sdfec.gds.gz"
+built = "build/handoff/ocmulgee_sdfec.gds.gz"
