@@ -91,6 +91,69 @@ FF in both modes: skew among the registers at most 60 ps at SS, mean
 insertion under 300 ps at SS, and fewer than 1,000 hold buffers in all. The
 README gives the measured figures and the run that made them.
 
+Run ``closure-3`` (the hand-off notes say what it is) measured, on its final
+database with the extracted parasitics and the SDCs' 5% derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (*closure-3*, clock skew report)
+     - func, SS
+     - func, FF
+     - shift, SS
+     - shift, FF
+   * - skew among the registers of ``clk``
+     - 51.7 ps
+     - 50.6 ps
+     - 51.7 ps
+     - 50.6 ps
+   * - mean insertion at the registers of ``clk``
+     - 285.9 ps
+     - 188.1 ps
+     - 285.9 ps
+     - 188.1 ps
+   * - mean insertion at the macros' clock pins
+     - 247.6 ps
+     - 166.3 ps
+     - 247.6 ps
+     - 166.3 ps
+
+The report measures shift with ``scan_en`` and ``test_mode`` free, since
+OpenSTA passes no edge through a clock gate whose test enable is held at 1,
+so its shift figures equal its func figures. The 7,985 clock pins of ``clk``
+(7,973 registers and 12 macro pins) sit 4 to 10 buffer stages from the
+port. The project's cell count report counts 757 hold buffers, all
+HB4xp67. All three targets are met.
+
+Hold repair inserted 514 buffers after the tree, 182 after global route and
+61 in the ECO stage (*closure-3*, flow logs). Each buffer counts once, by
+the endpoints that its output reaches through buffers and combinational
+cells (*closure-3*, final netlist):
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints reached
+     - hold buffers
+   * - functional D pins only
+     - 510
+   * - scan SI pins only
+     - 131
+   * - macro input pins only
+     - 43
+   * - functional D pins and macro input pins
+     - 63
+   * - functional D pins and scan SI pins
+     - 10
+   * - output ports
+     - 0
+
+135 of them stand at input ports: one behind each ``in_data`` bit, ahead of
+the input unit's registers, and one behind each of ``scan_in[6:0]``, ahead
+of its chain's first SI pin. With the chains stitched by clock leaf, the
+shift paths hold 141 of the 757 buffers; most of the rest sit on functional
+paths into registers and macros.
+
 Resets
 ------
 

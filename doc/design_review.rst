@@ -42,7 +42,7 @@ names the commit and run of every figure.
      - high
      - Gate-enable flops reset to 1; minimum reset length stated.
      - gate-level simulation from random and all-ones starts; bench check that outputs are 0 and known after reset
-     - done: sign-off ``gatesim`` passed 22 of 22 in run first-pass-3 (synthesized and final netlists, three random starts and all ones)
+     - done: sign-off ``gatesim`` passed 22 of 22 in runs first-pass-3 and closure-3 (synthesized and final netlists, three random starts and all ones)
    * - R5
      - The new extrinsic value was the a-posteriori value: R = +5, M_D = 0, M_c = 6, alpha 8/16 gave +3 instead of +1.
      - high
@@ -96,7 +96,7 @@ names the commit and run of every figure.
      - medium
      - The project's own model with the LEF's pins.
      - engine unit bench; sign-off macros check
-     - done: engine unit bench; sign-off ``macros`` passed in run first-pass-3
+     - done: engine unit bench; sign-off ``macros`` passed in runs first-pass-3 and closure-3
    * - P2
      - The plan's W (about 50), D (about 53) and L (about 1,073) did not follow from a pipeline; with E = 64 the stage needs W = 67, D = 70, Lb = 1,022 and L = 1,093, and the tolerance is 142 cycles, not about 150.
      - low
@@ -131,20 +131,20 @@ names the commit and run of every figure.
      - Run first-pass-3's clock tree: 173 ps of skew at SS within ``clk``, 7 to 12 buffer stages, 367 ps mean insertion, and 4,421 hold buffers with the chains stitched before the tree.
      - medium
      - Clock plan in the clock document (Clock tree): root gates at the ``clk`` pin, SLVT tree, macro clocks one level ahead, leaf balancing, chains stitched by clock leaf after the tree, 5 ps hold margin before the ECO stage.
-     - own clock skew report and hold-buffer count in run closure-1 (README)
-     - done in part: hold buffers and skew met; mean insertion at SS is over 300 ps (README)
+     - own clock skew report and hold-buffer count in runs closure-1 and closure-3
+     - done: run closure-3 measures 51.7 ps of skew among the ``clk`` registers at SS (50.6 ps at FF), 285.9 ps mean insertion at SS and 757 hold buffers
    * - C3
      - Run first-pass-3's static drop read 1.99% on VDD and 1.33% on VSS against 2%, since a VDD bump landed on one M9 strap and a VSS bump on two.
      - medium
      - Bump columns midway between a VDD and a VSS strap, rows 35 um apart: each pad lands on two straps of its rail, 10 bumps a rail. The feed model is stated in the floorplan document as an assumption that the chip must meet.
-     - sign-off ``ir`` on first-pass-3's layout with the new feed (1.43% and 1.53%) and in run closure-1
+     - sign-off ``ir`` on first-pass-3's layout with the new feed (1.43% and 1.53%) and in run closure-3 (1.50% VDD, 1.57% VSS)
      - done
    * - C4
      - No scripted ECO stage; a hand ECO on first-pass-3's routed database stopped in detailed routing on the clock net (DRT-0206), whose pin sat off the M5 track grid (DRT-0422).
      - medium
      - ECO stage in ``make`` between detailed route and final, on parasitics extracted as sign-off extracts; the ``clk`` pin's centre on a track.
-     - ECO report and slice report of run closure-1; ``make eco-planted``
-     - done (README names what the planted run showed)
+     - ECO and slice reports of runs closure-1 and closure-3; ``make eco-planted`` (run record Closure, ECO stage on planted misses)
+     - done: in closure-3 the stage took hold from -5.2 ps to +5.8 ps at FF with 72 cells and no marker; closure-2 showed that a resized register cost its clock net's wire, and the register cells are now barred from slew and setup repair
    * - C5
      - The flow mixed procedures, stage scripts and block figures in one folder, where the requirements ask for a library with the block's setup, floorplan, clock and ECO files.
      - low
@@ -155,5 +155,5 @@ names the commit and run of every figure.
      - The outline followed each synthesis, so any netlist change moved the die.
      - low
      - The outline is held fixed at the frozen netlist's 54% outline (die 197.964 x 142.020 um, 28,115 um2, the specification's goal); the floorplan reports the starting utilization and stops outside 52% to 56%.
-     - sign-off ``goals`` (``die_area_um2``) and the floorplan check in run closure-1
+     - sign-off ``goals`` (``die_area_um2``) and the floorplan check in run closure-3
      - done

@@ -152,7 +152,8 @@ first-pass-3 layout the symmetric feed reads 1.43% on VDD and 1.53% on VSS
 (sign-off's ``ir`` check alone), which leaves margin under the 2% limit for the
 macro power, an estimate (2.0 and 0.8 mW a macro). Columns midway at the
 40 um row pitch read 1.75% and 1.33%, and columns over a VSS strap read
-1.75% and 1.58%.
+1.75% and 1.58%. On the closed layout of run closure-3 sign-off reads 1.50%
+on VDD and 1.57% on VSS, under the plan's 1.8%.
 
 ``flow/lib/power_sources.tcl`` computes the points from the floorplan
 database and writes ``signoff/ocmulgee_sdfec.power.toml``, which the sign-off

@@ -5,15 +5,22 @@ These notes are a first draft for placing the block ``ocmulgee_sdfec`` in the
 DSP. ``make handoff`` builds the views (the document Hand-off views lists
 them and how each is made); ``make handoff-check`` checks them.
 
-Every figure marked *first-pass-3* comes from the layout of run
-``first-pass-3`` (``make final`` from commit 462a629, NLRP 3), read by the
-hand-off views or by that run's reports. Figures without a mark come from the
-specification, the interface and clocking documents or the constraints. A
-figure that no view or report gives yet is marked open.
+Every figure marked *closure-3* comes from run ``closure-3``, read by the
+hand-off views, by that run's reports or by its sign-off report. In
+``closure-3`` a clean checkout of commit 6dabb9d built the stages from
+synthesis to detailed route (NLRP 3); the checkout then moved to commit
+50be98f, which changes only the ECO stage's files, and ``make
+signoff-record`` redid the ECO stage, the final stage, the project's own
+checks, the hand-off views and the sign-off run; the final stage and the
+views were built once more at commit a6b8e60, which writes the GDS without
+dates. Figures without a mark come
+from the specification, the interface and clocking documents or the
+constraints. A figure that no view or report gives yet is marked open.
 
-The design is not signed off: the sign-off run of ``first-pass-3`` fails one
-check, ``electrical`` (one tie net over the slew limit), which stands on the
-pending list.
+The design is signed off: the sign-off run of ``closure-3`` passes in
+``func`` and ``shift`` (``SIGNOFF PASS``, 28 checks passed; ``frozen``,
+``antenna``, ``rebuilt``, ``levels``, ``faults`` and ``record`` not
+applicable), and the pending list is empty.
 
 Views
 -----
@@ -26,10 +33,11 @@ Views
    * - layout
      - ``ocmulgee_sdfec.gds.gz``, gzip without name or date, and its SHA-256
    * - abstract
-     - ``ocmulgee_sdfec.lef``, 285 signal pins, VDD and VSS, 46,595 bytes
-       (*first-pass-3*)
+     - ``ocmulgee_sdfec.lef``, 285 signal pins, VDD and VSS, 46,592 bytes
+       (*closure-3*)
    * - netlist
-     - ``ocmulgee_sdfec.v``, the routed netlist without fill and tap cells
+     - ``ocmulgee_sdfec.v``, the routed netlist without fill and tap cells,
+       and ``ocmulgee_sdfec.v.gz``, the same gzipped without name or date
    * - constraints
      - ``ocmulgee_sdfec_func.sdc`` and ``ocmulgee_sdfec_shift.sdc``, the
        budgets at the ports
@@ -44,7 +52,7 @@ Outline and pins
 ----------------
 
 The outline is 197.964 x 142.020 um, with the core 1.08 um inside it on
-every side (*first-pass-3*). The abstract declares no symmetry; whether the
+every side (*closure-3*). The abstract declares no symmetry; whether the
 block may be placed mirrored is open.
 
 .. list-table::
@@ -53,7 +61,7 @@ block may be placed mirrored is open.
    * - pins
      - edge
      - layer
-     - position of the pin centres (*first-pass-3*)
+     - position of the pin centres (*closure-3*)
    * - ``in_data[127:0]``, ``in_sob``, ``in_valid``
      - west
      - M4
@@ -67,7 +75,7 @@ block may be placed mirrored is open.
    * - ``clk``
      - south
      - M5
-     - x 98.982 um; 0.024 x 0.240 um
+     - x 98.988 um, on an M5 track; 0.024 x 0.240 um
    * - ``ring_clk``, ``ring_shift``, ``ring_si``, ``ring_so``, ``ring_upd``,
        ``rst_n``, ``scan_en``, ``scan_in[0]`` to ``scan_in[7]``,
        ``scan_out[0]`` to ``scan_out[7]``, ``test_mode``
@@ -86,7 +94,7 @@ Layers and keep-outs
 
 - M1 to M7 carry the block's signals and its lower grid. The abstract
   obstructs each of them over the whole outline, since the wires from the
-  edge pins into the core run in the 1.08 um margin too (*first-pass-3*).
+  edge pins into the core run in the 1.08 um margin too (*closure-3*).
 - M8 and M9 carry the block's supply straps and nothing else. The abstract
   gives every strap as a pin shape of VDD or VSS and leaves the gaps between
   them free.
@@ -103,23 +111,37 @@ Supply straps
    * - layer
      - direction
      - width
-     - straps (*first-pass-3*)
+     - straps (*closure-3*)
    * - M9
      - upright, y 1.071 to 140.949 um
      - 2.0 um
-     - 18 VDD, 18 VSS; VSS first at x 2.08 um, VDD at 5.68 um, a pair
-       every 10.8 um
+     - 18 VDD, 18 VSS; the first VSS strap centred at x 3.08 um, the first
+       VDD strap at 6.68 um, a pair every 10.8 um
    * - M8
      - across, VDD x 2.896 to 192.440 um, VSS x 1.808 to 196.752 um
      - 2.0 um
-     - 13 VDD, 13 VSS; VSS first at y 2.08 um, VDD at 5.68 um, a pair every
-       10.8 um
+     - 13 VDD, 13 VSS; the first VSS strap centred at y 3.08 um, the first
+       VDD strap at 6.68 um, a pair every 10.8 um
 
-The chip feeds the block from a micro-bump array on the M9 straps: bump
-columns 43.2 um apart and rows 40 um apart, VDD and VSS alternating, each
-16 um pad on every M9 strap of its rail beneath it (floorplan document,
-Supply feed points). Sign-off read a static drop of 1.99% on VDD and 1.33%
-on VSS against the 2% limit with these feed points (*first-pass-3*).
+The chip feeds the block from a micro-bump array on the M9 straps (floorplan
+document, Supply feed points):
+
+- bump columns 43.2 um apart, each 3.6 um right of a VDD strap, midway to
+  the VSS strap 7.2 um to its right: x 10.28, 53.48, 96.68, 139.88 and
+  183.08 um (*closure-3*);
+- bump rows 35 um apart, centred on the core: y 18.51, 53.51, 88.51 and
+  123.51 um (*closure-3*);
+- VDD and VSS alternate along each column and from column to column, the
+  lowest bump of the first column VDD: 10 VDD and 10 VSS bumps over the
+  block;
+- each bump has a 16 um pad that lands on the two M9 straps of its rail
+  under it.
+
+Sign-off feeds each rail at 60 points, three on each strap under a pad: the
+pad's row and 6 um either side (``signoff/ocmulgee_sdfec.power.toml``,
+written from the floorplan). Its ``ir`` check read a static drop of 1.50%
+(10.5 mV) on VDD and 1.57% (11.0 mV) on VSS against the 2% limit with these
+feed points (*closure-3*).
 
 Clocks and budgets
 ------------------
@@ -175,36 +197,62 @@ Clock latency at the ports
 .. list-table::
    :header-rows: 1
 
-   * - figure (*first-pass-3*)
+   * - figure (*closure-3*)
      - SS
      - FF
-   * - ``clk`` mean arrival at the registers, func
-     - 342.9 ps
-     - 196.7 ps
-   * - ``clk`` mean arrival at the registers, shift
-     - 351.2 ps
-     - 206.8 ps
-   * - ``ring_clk`` mean arrival at the registers, func and shift
-     - 141.7 ps
-     - 79.1 ps
+   * - ``clk`` mean arrival at the registers that the budgets count from,
+       func (hand-off constraints and sign-off)
+     - 263.5 ps
+     - 173.7 ps
+   * - the same, shift (hand-off constraints)
+     - 268.0 ps
+     - 176.6 ps
+   * - ``ring_clk`` mean arrival at the registers, func and shift (hand-off
+       constraints and sign-off)
+     - 117.1 ps
+     - 71.6 ps
+   * - ``clk`` mean late arrival at the registers, with the 5% derate
+       (clock skew report), func and shift
+     - 285.9 ps
+     - 188.1 ps
+   * - ``clk`` skew among the registers (clock skew report)
+     - 51.7 ps
+     - 50.6 ps
+   * - ``clk`` mean arrival at the macros' clock pins (clock skew report)
+     - 247.6 ps
+     - 166.3 ps
+   * - ``ring_clk`` mean late arrival at the registers, with the 5% derate
+       (clock skew report)
+     - 126.5 ps
+     - 77.5 ps
    * - ``clk`` clock tree path in the model, max and min
-     - 421.7 ps, 243.1 ps
-     - 251.6 ps, 140.7 ps
+     - 270.3 ps, 132.3 ps
+     - 199.8 ps, 93.5 ps
    * - ``ring_clk`` clock tree path in the model, max and min
-     - 158.5 ps, 98.6 ps
-     - 92.2 ps, 58.1 ps
+     - 78.7 ps, 54.5 ps
+     - 63.1 ps, 41.8 ps
 
-The shift figure for ``clk`` counts only the registers that OpenSTA clocks in
-shift: it passes no edge through a clock gate whose test enable is held at 1,
-so the registers behind the four root gates are left out (timing constraints
-document, Open).
+The model's max figure is the later of the rise and fall arcs, its min
+figure the earlier. The models are written without a driving cell on the
+clock ports; the other figures keep the ``BUFx2_ASAP7_75t_R`` that both
+mode SDCs set on every input, so the two kinds of figure do not compare one
+to one. The constraints' mean arrival is sign-off's figure; the clock skew
+report's is the late arrival with the SDCs' 5% derate, 22.4 ps larger for
+``clk`` at SS.
+
+The shift figure of the hand-off constraints for ``clk`` counts only the
+registers that OpenSTA clocks in shift: it passes no edge through a clock
+gate whose test enable is held at 1, so the registers behind the four root
+gates are left out (timing constraints document, Open). The clock skew
+report measures shift with ``scan_en`` and ``test_mode`` free, so its shift
+figures equal its func figures.
 
 Timing at the ports
 -------------------
 
 Figures of the timing models in func, worse of rise and fall; the
-clock-to-output at the smallest load of the model's table, 0.72 fF
-(*first-pass-3*).
+clock-to-output at the smallest load of the model's table, 0.72 fF, and for
+``scan_out`` 1.44 fF, the smallest load of its table (*closure-3*).
 
 .. list-table::
    :header-rows: 1
@@ -215,74 +263,105 @@ clock-to-output at the smallest load of the model's table, 0.72 fF
      - FF
    * - ``out_valid``
      - clock-to-output
-     - 364.5 ps
-     - 214.6 ps
+     - 295.3 ps
+     - 193.0 ps
    * - ``out_data[0]``
      - clock-to-output
-     - 362.1 ps
-     - 212.6 ps
+     - 309.8 ps
+     - 197.4 ps
+   * - ``out_data[127:0]``
+     - clock-to-output, fastest and slowest bit
+     - 293.8 ps, 326.0 ps
+     - 191.7 ps, 204.7 ps
    * - ``ring_so``
      - clock-to-output
-     - 276.7 ps
-     - 147.1 ps
+     - 218.9 ps
+     - 125.4 ps
    * - ``scan_out[0]``
      - clock-to-output
-     - 512.9 ps
-     - 291.4 ps
+     - 412.4 ps
+     - 263.3 ps
+   * - ``scan_out[6:0]``
+     - clock-to-output, fastest and slowest
+     - 320.7 ps, 437.8 ps
+     - 205.9 ps, 265.8 ps
+   * - ``scan_out[7]``
+     - clock-to-output from ``ring_clk``
+     - 250.4 ps
+     - 149.9 ps
    * - ``in_valid``
      - setup, hold
-     - 131.0 ps, 155.2 ps
-     - 42.5 ps, 111.8 ps
+     - 82.1 ps, 141.7 ps
+     - 25.6 ps, 122.4 ps
    * - ``in_data[0]``
      - setup, hold
-     - -95.6 ps, 144.3 ps
-     - -88.6 ps, 113.5 ps
+     - -32.9 ps, 81.5 ps
+     - -63.8 ps, 90.4 ps
+   * - ``in_data[127:0]``
+     - largest setup, largest hold
+     - 79.7 ps, 93.2 ps
+     - -12.6 ps, 93.2 ps
    * - ``ring_si``
      - setup, hold
-     - 108.7 ps, -68.2 ps
-     - 50.7 ps, -24.2 ps
+     - 83.9 ps, -53.6 ps
+     - 36.1 ps, -16.0 ps
    * - ``scan_in[0]``
      - setup, hold
-     - -191.7 ps, 252.5 ps
-     - -109.1 ps, 137.9 ps
+     - 0.6 ps, 50.6 ps
+     - -43.1 ps, 72.8 ps
+   * - ``scan_in[7]``
+     - setup, hold from ``ring_clk``
+     - 30.1 ps, 15.0 ps
+     - 3.4 ps, 18.3 ps
    * - ``rst_n``
-     - setup (no hold check)
-     - -128.0 ps
-     - -77.6 ps
+     - setup from ``ring_clk`` and from ``clk`` (no hold check)
+     - -66.7 ps, -215.5 ps
+     - -56.3 ps, -151.4 ps
 
 The models hold the block's clock insertion as clock tree path arcs, so the
 chip reads them with propagated clocks. With ideal clocks OpenSTA takes the
-insertion out of each arc: ``out_valid`` then reads -25.8 ps from ``clk``
-at SS instead of 366.3 ps at its 0.94 fF pin load (*first-pass-3*, a
-one-instance test netlist in OpenSTA).
+insertion out of each arc: ``out_valid`` then reads 55.4 ps from ``clk`` at
+SS instead of 302.5 ps, at a 0.72 fF load on the port plus the pin's own
+0.93 fF (*closure-3*, a one-instance test netlist in OpenSTA).
 
-Input capacitance is 0.8 fF for a data input at SS (``in_data[0]`` 0.798 fF)
-and 3.928 fF for ``in_valid``; ``clk`` takes 3.503 fF and ``ring_clk``
-3.435 fF (*first-pass-3*). The arcs count from the clock port, so they hold
-the block's clock insertion: a hold of 155 ps at ``in_valid`` means the data
-must stay 155 ps after the edge at the ``clk`` pin.
+Input capacitance at SS is 0.795 to 1.254 fF for the ``in_data`` bits
+(``in_data[0]`` 0.835 fF), 0.963 to 1.401 fF for ``scan_in``, 1.085 to
+1.308 fF for the ring, reset and test inputs, 5.338 fF for ``in_valid`` and
+5.205 fF for ``in_sob``; ``clk`` takes 6.582 fF and ``ring_clk`` 8.496 fF
+(*closure-3*). At FF each is 0.08 to 0.99 fF more. The arcs count from the
+clock port, so they hold the block's clock insertion: a hold of 142 ps at
+``in_valid`` means the data must stay 142 ps after the edge at the ``clk``
+pin.
 
 Scan
 ----
 
-- 8 chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, one clock domain each
-  (*first-pass-3*, chain report of the scan stage):
+- 8 chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, one clock domain each,
+  8,027 flops in all (*closure-3*, chain report of the scan stage):
 
-  - chains 0 to 5: ``clk``, 1,156 flops each;
-  - chain 6: ``clk``, 1,157 flops;
+  - chains 0 and 3: ``clk``, 1,138 flops each;
+  - chains 1, 2, 4, 5 and 6: ``clk``, 1,139 flops each;
   - chain 7: ``ring_clk``, 56 flops.
 
+- The chains are stitched after the clock tree, in the order of its leaves,
+  so the flops of one leaf follow each other (clocking document, Clock
+  tree).
 - Every scan flop passes its chain inverted (the kit's SDFH has only QN), so
-  a chain with an odd number of flops returns the complement: ``scan_out[6]``
-  gives the inverse of what entered ``scan_in[6]``, the others give it true.
+  a chain with an odd number of flops returns the complement:
+  ``scan_out[1]``, ``scan_out[2]``, ``scan_out[4]``, ``scan_out[5]`` and
+  ``scan_out[6]`` give the inverse of what entered their ``scan_in``;
+  ``scan_out[0]``, ``scan_out[3]`` and ``scan_out[7]`` give it true.
+- Each ``scan_out`` port is driven by a ``BUFx2`` of its own, placed within
+  5 um of its pin (*closure-3*).
 - Shift: ``test_mode`` and ``scan_en`` at 1, ``rst_n`` held at 1, both clocks
   at 100 MHz, every scan port budgeted at 3,000 ps.
 - Capture runs at the shift frequency with ``scan_en`` at 0; it is no separate
   timing mode.
 - ``test_mode`` bypasses both reset synchronizers and forces the four root
   clock gates open; ``scan_en`` forces them open too.
-- The flush test passes on the final netlist (*first-pass-3*). ATPG patterns
-  are open: no tool of the flow writes them.
+- The flush test passes on the final netlist: 8 chains, 8,027 flops, no
+  mismatch (*closure-3*). ATPG patterns are open: no tool of the flow writes
+  them.
 
 Configuration ring
 ------------------
@@ -324,32 +403,52 @@ Stream and latency
 Power
 -----
 
-- Idle standard-cell power is 8.25% of full load, and a parked stage's
-  8.41%, at the typical corner with extracted parasitics; full load draws
-  32.094 mW in standard cells and 33.337 mW in the macros
-  (*first-pass-3*, ``idle_power.txt``).
+- Full load draws 33.951 mW in standard cells and 33.337 mW in the macros,
+  at the typical corner with extracted parasitics (*closure-3*,
+  ``idle_power.txt``).
+- Idle standard-cell power is 2.780 mW, 8.19% of full load, and a parked
+  stage's 2.831 mW, 8.34%; the limit is 15% (*closure-3*,
+  ``idle_power.txt``).
 - The 768 slice registers stand at their planned sites, largest displacement
-  0 um (*first-pass-3*, ``slice_placement.txt``).
+  0 um (*closure-3*, ``slice_placement.txt``).
 
 Open
 ----
 
-- The block setup file that the hand-off scripts source is not in the
-  repository yet; the views of *first-pass-3* were built with a stand-in
-  that loads the same libraries and parasitics.
 - The timing models are func only. ``test_mode`` and ``scan_en`` are held by
   case analysis there and have no arcs; a shift-mode model is open.
 - The models are written without a driving cell, so the first cell behind
-  each input sees an ideal input slope. 145 of the 146 inputs drive one cell
-  (132 of them a hold buffer, HB4xp67), and ``in_valid`` drives two
-  (*first-pass-3*); the effect of the slope on setup and hold is not
-  measured.
+  each input sees an ideal input slope. 144 of the 146 inputs drive one cell:
+  135 of them a hold buffer (HB4xp67; every ``in_data`` bit and
+  ``scan_in[6:0]``), 7 a BUFx2, ``in_sob`` a BUFx12f and ``ring_clk`` the
+  root buffer of its tree; ``clk`` drives two BUFx16f and ``in_valid`` two
+  BUFx12f (*closure-3*, final netlist). The effect of the slope on setup and
+  hold is not measured.
 - The abstract has no antenna figures on its pins.
 - M8 and M9 routing of the chip over the block: open, see Layers and
   keep-outs.
 - The GDS has not been compared with the abstract in a layout viewer. The
   abstract has been read only by OpenROAD and the models only by OpenSTA on
   a one-instance test netlist, not by a top-level flow.
-- The ``electrical`` failure (one tie net over the slew limit) is inside the
-  block and changes no pin; its fix will change the netlist, the layout and
-  the models.
+- The GDS holds no layout for the eight macros: the GDS step leaves
+  ``fakeram_256x128`` and ``fakeregfile_64x64`` empty, and sign-off's
+  ``lvs`` and ``drc`` take them as black boxes with their LEF pins. The
+  chip merges the macros' own layouts.
+- Sign-off's ``drc`` ran the deck on 60 of the die's 300 windows and does
+  not judge 63,366 markers in 19 rules that the kit's stock blocks also
+  break (*closure-3*); a check of the whole GDS is open.
+- The hand-off folder's views are committed in ``handoff/`` and listed under
+  ``[[rebuilt]]``, so each whole sign-off run compares them with its own
+  rebuild. The GDS is written without dates since commit a6b8e60, so equal
+  layouts give equal bytes; the ``closure-3`` sign-off run itself read the
+  GDS written before that change, whose layout is equal (KLayout's
+  LayoutDiff) but whose bytes carry dates.
+- The mean arrival of ``clk`` at the registers reads 263.5 ps at SS in the
+  constraints' header and 285.9 ps in the clock skew report, which applies
+  the 5% late derate (*closure-3*). The derate explains about 13 ps of the
+  22.4 ps between them; the rest is not traced.
+- The header of the hand-off constraints names the run by its build folder
+  (``flow``), not as ``closure-3``.
+- The static drop is an estimate: the macros' power is only what their
+  Liberty views and the sign-off configuration state, and sign-off notes
+  both its power and its drop as estimates for that reason.

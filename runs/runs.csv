@@ -5,3 +5,6 @@ trial,ee384a2,3,4_place,59481,119.3,0,not run,0,not run,27597.0,53.12,make test 
 first-pass-1,2649caf,3,final,66451,49.0,0,3.4,0,pass,27597.0,56.44,flow to GDS and whole sign-off: FAIL rtl crossings ir clocks electrical sdc; setup and hold from sign-off's timing
 first-pass-2,e45451d+,3,final,67148,73.4,0,5.2,0,fail M9.W.5,27597.0,56.65,RTL of b0b5639 and the fixes of e45451d with the port-skew change of c50e8b9; sign-off FAIL rtl drc record; drop 1.69%
 first-pass-3,462a629,3,final,65869,33.8,0,5.7,0,pass,27385.1,56.50,sign-off FAIL electrical only (pending); drop 1.99% VDD and 1.33% VSS; recorded in runs/signoff.csv
+closure-1,0884898+d524e75,3,final,60766,51.4,0,5.7,0,pass,27385.1,54.54,sign-off FAIL electrical (scan_out port buffers) and rebuilt (no views in that tree); drop 1.50% VDD 1.57% VSS; skew 54.0 ps SS
+closure-2,6dabb9d,3,7_route,not reached,not reached,not reached,not reached,0,not reached,27385.1,not reached,clean clone; the ECO stage's guard stopped the run (a resized register's clock net lost its wire)
+closure-3,6dabb9d/50be98f/a6b8e60,3,final,60796,64.7,0,5.8,0,pass,27385.1,54.55,sign-off PASS (28 checks; pending empty); drop 1.50% VDD 1.57% VSS; skew 51.7 ps SS; 757 hold buffers; recorded in runs/signoff.csv

@@ -14,12 +14,17 @@ The block at full size (NLRP 3), routed to GDS and signed off in `func` and
   one tree level ahead of their registers, leaf balancing, and scan chains
   stitched after the tree in clock-leaf order.
 - ECO stage on the routed database, on parasitics extracted as sign-off
-  extracts, with a planted-miss demonstration (`make eco-planted`).
+  extracts, with a planted-miss demonstration (`make eco-planted`). The
+  register and clock-gate cells are barred from its slew and setup repair,
+  so that no clock net loses its wire.
+- Each `scan_out` port has a buffer of its own at its pin.
+- The GDS is written without dates, so a rebuild gives equal bytes.
 - The flow is a procedure library (`flow/lib`) with the block's setup,
   floorplan, clock and ECO files (`flow/block`).
 - Hand-off views (`make handoff`): abstract LEF, Liberty models at SS and
   FF, netlist, constraints by mode, the idle-power and slice-placement
-  reports, the compressed GDS and its checksum; committed in `handoff/`.
+  reports, the compressed GDS and its checksum; committed in `handoff/` and
+  compared with every rebuild by sign-off's `rebuilt` check.
 - Own checks: tie-net fanout, cell count by kind, hand-off pins against the
   netlist and the DEF, each with a self-test.
 
