@@ -92,8 +92,17 @@ Runs
        final stage and views again at a6b8e60
      - closure-2's clone advanced; make redid the stages whose inputs changed
      - PASS, 28 checks, pending list empty
+   * - ``release-1.0``
+     - 2cf326a, tagged ``v1.0``
+     - a clean clone in an empty build folder: ``make signoff``, then
+       ``signoff run --release``
+     - PASS, 30 checks, both runs
    * - ``eco-planted-2``
      - closure-1's routed database, ECO files of 0884898
+     - ``make eco-planted``
+     - ECO report PASS (below)
+   * - ``eco-planted-3``
+     - closure-3's routed database, 7695d44
      - ``make eco-planted``
      - ECO report PASS (below)
 
@@ -183,6 +192,35 @@ KLayout's LayoutDiff).
 
 The routed picture is ``closure-3_final_routed.png``.
 
+Run ``release-1.0``
+-------------------
+
+A clean clone of 2cf326a (the views of closure-3 committed in ``handoff/``
+and listed under ``[[rebuilt]]``, closure-3's figures in
+``runs/signoff.csv``) in an empty build folder ran ``make signoff`` in 121
+minutes: SIGNOFF PASS with 30 checks passed, ``rebuilt`` 7 of 7 (every
+committed view equal to the one just built) and ``record`` 18 of 18. Then
+``signoff run signoff/ocmulgee_sdfec.toml --release --out
+build/signoff-release`` passed, 30 checks, in 8 minutes. The sign-off
+command refuses ``--record`` under ``--release`` ("CI and releases compare
+figures with the record; write it in a run of your own"), so the release run
+compares with closure-3's record instead of writing one.
+
+Every report excerpt of the release run equals closure-3's (the ECO report,
+the worst paths, drop, power, congestion, clock skew, cell count,
+utilization, SLVT share and the routed picture); ``runs/closure/``
+holds both sets.
+
+DRC coverage (``release-1.0_drc_draws.txt``): sign-off's draw reads 60 of
+the die's 300 windows. Two further draws, ``--only drc --seed 101`` and
+``--seed 202``, each with its own ``--out``, ran on closure-3's GDS of
+a6b8e60, whose SHA-256 equals the release run's
+(3818774ee2ad81ce15ef0da1fca665328e3f6957bc3d2515c80ca03c742acc30). Both
+passed with 0 judged markers; the three draws read 132 distinct windows
+(``runs/drc_windows.py``). The draws leave out 168 windows, and 18 to 19
+rules that stock blocks also break (63,235 to 64,728 markers a draw) are not
+judged.
+
 ECO stage on planted misses
 ---------------------------
 
@@ -199,7 +237,12 @@ misses), runs the ECO stage on the copy and the slice report after it.
   cells swapped to RVT; setup -29.6 ps and hold -9.4 ps before, +0.3 ps and
   +5.7 ps after, 31 slew misses to 0; 83 cells added, 6 resized, 177 nets
   routed, 0 markers; slice report PASS, largest distance 0 um.
-- ``eco-planted-3`` (closure-3's routed database, ECO files of 50be98f): the
-  plant set setup to -29.5 ps with 5 cells (hold -5.2 ps as routed); the run
-  was stopped by the machine's memory limit in the ECO's detailed routing,
-  with a second ECO routing beside it. @PLANTED3@
+- ``eco-planted-3`` (closure-3's routed database, commit 7695d44): the
+  plant swapped 5 cells to RVT, which set setup to -29.5 ps at SS (hold was
+  -5.2 ps at FF as routed, so no hold buffer was removed). The ECO stage took
+  setup to +12.0 ps, hold to +5.8 ps and 3 slew misses to 0, with 72 cells
+  added and 6 resized, 153 nets routed again, 27 clock nets' wires changed
+  by the router and 0 markers; the slice report after it passes with a
+  largest distance of 0 um (``eco_planted_3_*.txt``). A first start of this
+  run was stopped in the ECO's detailed routing when a second ECO routing
+  beside it took the machine's memory; the two need about 23 GB each.

@@ -609,6 +609,19 @@ ring domain has a chain of its own. In the RTL the scan outputs are tied low.
 ``scan_en`` selects shift, and ``test_mode`` bypasses the reset synchronizers
 and forces the clock gates open.
 
+Size
+----
+
+The architecture plan estimates about 50,000 placed standard cells. That
+estimate is corrected here from the first synthesis count of the full design
+(NLRP 3): about 61,000 synthesized cells, of which the two
+selection units are about 26,000. Each engine's selection unit keeps a
+candidate list and the extrinsic arithmetic of all 16 lanes, which the plan
+did not size. NLRP 3 is the smallest accepted value and gives the smallest
+design; no function is cut or padded to reach a cell count. After layout the
+block holds about 61,000 placed cells with the clock tree, the hold buffers
+and the port buffers; the README gives the count of the latest run by kind.
+
 Test plan
 ---------
 

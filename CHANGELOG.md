@@ -2,8 +2,10 @@
 
 ## 1.0
 
-The block at full size (NLRP 3), routed to GDS and signed off in `func` and
-`shift` with the hand-off views.
+Tagged `v1.0` at commit 2cf326a. The block at full size (NLRP 3), routed to
+GDS and signed off in `func` and `shift` with the hand-off views: from a
+clean clone of the tag, `make signoff` and `signoff run --release` both end
+SIGNOFF PASS (run `release-1.0`, README, Release 1.0).
 
 - Synthesis folds constants across module boundaries and gives each constant
   input its own tie cell; cells that drive nothing are removed.
