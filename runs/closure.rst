@@ -207,9 +207,10 @@ figures with the record; write it in a run of your own"), so the release run
 compares with closure-3's record instead of writing one.
 
 Every report excerpt of the release run equals closure-3's (the ECO report,
-the worst paths, drop, power, congestion, clock skew, cell count,
-utilization, SLVT share and the routed picture); ``runs/closure/``
-holds both sets.
+the worst setup and hold paths of ``clk`` at SS and FF, drop, power,
+congestion, clock skew, cell count, utilization, SLVT share and the routed
+picture); ``runs/closure/`` holds both sets. Worst setup at FF is +337.8 ps
+and worst hold at SS +20.1 ps.
 
 DRC coverage (``release-1.0_drc_draws.txt``): sign-off's draw reads 60 of
 the die's 300 windows. Two further draws, ``--only drc --seed 101`` and

@@ -99,6 +99,12 @@ def main():
     write(outdir, run, "worst_hold_FF",
           f"Worst hold path of clk, func mode at FF, extracted parasitics: sign-off run {run} (timing/func/FF/hold.rpt)",
           first_path(read(os.path.join(signoff, "timing/func/FF/hold.rpt")), "clk"))
+    write(outdir, run, "worst_setup_FF",
+          f"Worst setup path of clk, func mode at FF, extracted parasitics: sign-off run {run} (timing/func/FF/setup.rpt)",
+          first_path(read(os.path.join(signoff, "timing/func/FF/setup.rpt")), "clk"))
+    write(outdir, run, "worst_hold_SS",
+          f"Worst hold path of clk, func mode at SS, extracted parasitics: sign-off run {run} (timing/func/SS/hold.rpt)",
+          first_path(read(os.path.join(signoff, "timing/func/SS/hold.rpt")), "clk"))
     write(outdir, run, "worst_hold_FF_shift",
           f"Worst hold path of clk, shift mode at FF, extracted parasitics: sign-off run {run} (timing/shift/FF/hold.rpt)",
           first_path(read(os.path.join(signoff, "timing/shift/FF/hold.rpt")), "clk"))
