@@ -1,7 +1,7 @@
 Hand-off notes
 ==============
 
-These notes are a first draft for placing the block ``ocmulgee_sdfec`` in the
+These notes are for placing the block ``ocmulgee_sdfec`` in the
 DSP. ``make handoff`` builds the views (the document Hand-off views lists
 them and how each is made); ``make handoff-check`` checks them.
 
@@ -17,10 +17,19 @@ dates. Figures without a mark come
 from the specification, the interface and clocking documents or the
 constraints. A figure that no view or report gives yet is marked open.
 
+Run ``release-1.0``, a clean clone of the commit tagged ``v1.0`` in an empty
+build folder, rebuilt every committed view byte for byte (sign-off's
+``rebuilt`` check, 7 of 7) and gave the same figures, so each *closure-3*
+figure is also the release's. The committed ``idle_power.txt`` differs from
+the release run's in one line, the checksum of the parasitics file that it
+read: the SPEF carries the date it was written. Its figures are equal.
+
 The design is signed off: the sign-off run of ``closure-3`` passes in
 ``func`` and ``shift`` (``SIGNOFF PASS``, 28 checks passed; ``frozen``,
 ``antenna``, ``rebuilt``, ``levels``, ``faults`` and ``record`` not
-applicable), and the pending list is empty.
+applicable), and the pending list is empty. The release run's ``make
+signoff`` and ``signoff run --release`` pass 30 checks each, ``rebuilt`` and
+``record`` among them.
 
 Views
 -----

@@ -49,7 +49,7 @@ handoff/README.rst and the hand-off notes, doc/handoff.rst):
 | `ocmulgee_sdfec_ss.lib`, `ocmulgee_sdfec_ff.lib` | timing models at SS and FF, each written in a session with that corner alone, from constraints without a driving cell on the clock ports |
 | `ocmulgee_sdfec.v.gz` | final netlist |
 | `ocmulgee_sdfec_func.sdc`, `ocmulgee_sdfec_shift.sdc` | constraints at the ports by mode |
-| `idle_power.txt`, `slice_placement.txt` | the run's idle-power and slice-placement reports |
+| `idle_power.txt`, `slice_placement.txt` | the idle-power and slice-placement reports (from closure-3; the release run's are equal but for the idle report's checksum line of the parasitics file, which carries its date) |
 
 DRC coverage: sign-off's DRC reads 60 of the die's 300 windows on a draw.
 Two further draws (`--only drc --seed 101` and `--seed 202`, each with its
