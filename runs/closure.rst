@@ -204,7 +204,11 @@ committed view equal to the one just built) and ``record`` 18 of 18. Then
 build/signoff-release`` passed, 30 checks, in 8 minutes. The sign-off
 command refuses ``--record`` under ``--release`` ("CI and releases compare
 figures with the record; write it in a run of your own"), so the release run
-compares with closure-3's record instead of writing one.
+compares with closure-3's record instead of writing one. A third run in
+the same clone, ``signoff run --record --out build/signoff-record``, passed
+29 checks (``record`` not applicable while it writes) and wrote a
+``runs/signoff.csv`` equal to the committed one
+(``release-1.0_record_summary.txt``).
 
 Every report excerpt of the release run equals closure-3's (the ECO report,
 the worst setup and hold paths of ``clk`` at SS and FF, drop, power,

@@ -32,6 +32,11 @@ empty build folder on this machine:
    one just built. `record` passes 18 of 18 against `runs/signoff.csv`.
 2. `signoff run signoff/ocmulgee_sdfec.toml --release --out
    build/signoff-release` (8 minutes): SIGNOFF PASS, 30 checks passed.
+   The sign-off command refuses `--record` under `--release`, so:
+3. `signoff run signoff/ocmulgee_sdfec.toml --record --out
+   build/signoff-record`: SIGNOFF PASS, 29 checks passed (`record` writes,
+   so it is not applicable); the `runs/signoff.csv` that it wrote equals the
+   committed one (`runs/closure/release-1.0_record_summary.txt`).
 
 Sign-off lines of both are in `runs/closure/release-1.0_signoff_summary.txt`
 and `runs/closure/release-1.0_release_bars_summary.txt`; the report
@@ -255,8 +260,7 @@ Open:
   (the release run's and seeds 101 and 202) read 132 distinct windows, all
   clean of judged markers. The other 168 windows and the 18 to 19 rules that
   sign-off does not judge (63,235 to 64,728 markers a draw) are not checked.
-- The release run does not write the record: the sign-off command refuses
-  `--record` under `--release` ("CI and releases compare figures with the
-  record; write it in a run of your own"). Run `closure-3` wrote
-  `runs/signoff.csv`, and both release runs compared their figures with it
-  (`record` passes, 18 of 18).
+- The sign-off command refuses `--record` under `--release` ("CI and
+  releases compare figures with the record; write it in a run of your own"):
+  the release's record comes from a third run in the same clean clone
+  (Release 1.0), equal to the committed `runs/signoff.csv`.
