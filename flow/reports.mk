@@ -1,4 +1,5 @@
-# Own layout reports: utilization, clock skew, SLVT share, slice placement.
+# Own layout reports: utilization, clock skew, SLVT share, slice placement,
+# cell count.
 # They read the flow's databases as they stand and build none of them, so run
 # them after the flow. Each stops with a non-zero exit and a FAIL line.
 
@@ -11,6 +12,8 @@ REPORTS_TREE_DB ?= $(REPORTS_FINAL_DB)
 # with placement estimates
 REPORTS_SPEF ?= $(if $(filter $(FLOW_OUT)/final.odb,$(REPORTS_TREE_DB)),$(FLOW_OUT)/final.spef)
 REPORTS_SLVT_DB ?= $(REPORTS_FINAL_DB)
+# The cell count classifies cells by function, so it runs on any release's
+# database: make report-cell-count REPORTS_COUNT_DB=... REPORTS_OUT=...
 REPORTS_COUNT_DB ?= $(REPORTS_FINAL_DB)
 REPORTS_SLICE_DB ?= $(REPORTS_FINAL_DB)
 REPORTS_SLICE_PLAN ?= $(FLOW_OUT)/3_slices_plan.txt
@@ -107,10 +110,10 @@ reports-selftest:
 	$(call expect_failure,slice_placement_moved_site,env REPORT_DB=$(FLOW_OUT)/4_place.odb \
 	  REPORT_PLAN=$(REPORTS_SELFTEST)/slices_plan_moved.txt REPORT_FILE=$(REPORTS_SELFTEST)/slice_placement.txt \
 	  $(REPORTS_OPENROAD) $(REPORTS_SCRIPTS)/slice_placement.tcl,registers missing or beyond the limits: 1)
-	@env REPORT_DB=$(FLOW_OUT)/4_place.odb REPORT_OUTPUT_DB=$(REPORTS_SELFTEST)/unknown_cell.odb \
-	  $(REPORTS_OPENROAD) $(REPORTS_SCRIPTS)/selftest_unknown_cell.tcl > $(REPORTS_SELFTEST)/unknown_cell.log 2>&1 \
-	  || { tail -5 $(REPORTS_SELFTEST)/unknown_cell.log; exit 1; }
-	$(call expect_failure,cell_count_unknown_cell,env REPORT_DB=$(REPORTS_SELFTEST)/unknown_cell.odb \
-	  REPORT_FILE=$(REPORTS_SELFTEST)/cell_count.txt $(REPORTS_OPENROAD) $(REPORTS_SCRIPTS)/cell_count.tcl,cells of no known kind)
-	@rm -f $(REPORTS_SELFTEST)/slvt_over.odb $(REPORTS_SELFTEST)/unknown_cell.odb
+	@env REPORT_DB=$(FLOW_OUT)/4_place.odb REPORT_OUTPUT_DB=$(REPORTS_SELFTEST)/no_liberty_cell.odb \
+	  $(REPORTS_OPENROAD) $(REPORTS_SCRIPTS)/selftest_no_liberty_cell.tcl > $(REPORTS_SELFTEST)/no_liberty_cell.log 2>&1 \
+	  || { tail -5 $(REPORTS_SELFTEST)/no_liberty_cell.log; exit 1; }
+	$(call expect_failure,cell_count_no_liberty_cell,env REPORT_DB=$(REPORTS_SELFTEST)/no_liberty_cell.odb \
+	  REPORT_FILE=$(REPORTS_SELFTEST)/cell_count.txt $(REPORTS_OPENROAD) $(REPORTS_SCRIPTS)/cell_count.tcl,master has no Liberty cell: 1)
+	@rm -f $(REPORTS_SELFTEST)/slvt_over.odb $(REPORTS_SELFTEST)/no_liberty_cell.odb
 	@echo "reports-selftest: PASS, every report failed on its bad input"
