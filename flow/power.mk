@@ -17,6 +17,13 @@ POWER_OUT ?= $(FLOW_OUT)/power
 POWER_REPORT ?= $(FLOW_OUT)/reports/own/idle_power.txt
 POWER_SELFTEST_OUT ?= $(POWER_OUT)/selftest
 
+# Bounds in mW on full-load standard-cell power and on idle power's clock
+# column. Empty: no bound
+POWER_FULL_MAX_MW ?=
+POWER_IDLE_CLOCK_MAX_MW ?=
+POWER_BOUNDS = $(if $(POWER_FULL_MAX_MW),--full-max-mw $(POWER_FULL_MAX_MW)) \
+  $(if $(POWER_IDLE_CLOCK_MAX_MW),--idle-clock-max-mw $(POWER_IDLE_CLOCK_MAX_MW))
+
 POWER_WORKLOADS := full idle parked
 POWER_BENCH := $(POWER_OUT)/obj/sdfec_power_tb
 POWER_BENCH_FILES := tb/sdfec_bench_pkg.sv tb/sdfec_ring_host.sv tb/sdfec_output_checker.sv \
@@ -47,7 +54,8 @@ power-force:
 
 idle-power: $(POWER_RESULTS) $(POWER_OUT)/database.txt
 	@mkdir -p $(dir $(POWER_REPORT))
-	$(PYTHON) flow/power/power_summary.py --period-ns $(POWER_PERIOD_NS) --report $(POWER_REPORT) $(POWER_OUT)
+	$(PYTHON) flow/power/power_summary.py --period-ns $(POWER_PERIOD_NS) $(strip $(POWER_BOUNDS)) \
+	  --report $(POWER_REPORT) $(POWER_OUT)
 
 # Copies of the database and the parasitics, with their sources
 $(POWER_DATABASE): $(POWER_ODB)
@@ -60,9 +68,15 @@ $(POWER_OUT)/database.spef: $(POWER_SPEF)
 	cp $< $@.new
 	@mv $@.new $@
 
-$(POWER_OUT)/database.txt: $(POWER_DATABASE) $(POWER_PARASITICS)
-	@echo "odb $(POWER_ODB) sha256 $$(sha256sum < $(POWER_DATABASE) | cut -c 1-16)" > $@.new
-	@echo "spef $(if $(POWER_SPEF),$(POWER_SPEF) sha256 $$(sha256sum < $(POWER_PARASITICS) | cut -c 1-16),none)" >> $@.new
+# A source under the project root (the folder make runs in) is named from the
+# root in any form that its variable has, so that a report names no folder of
+# the machine that built it. A source outside the root keeps its absolute path.
+power_source_name = $(patsubst $(CURDIR)/%,%,$(abspath $(1)))
+
+# Written on every run, since the name given can change while the copy stays
+$(POWER_OUT)/database.txt: $(POWER_DATABASE) $(POWER_PARASITICS) power-force
+	@echo "odb $(call power_source_name,$(POWER_ODB)) sha256 $$(sha256sum < $(POWER_DATABASE) | cut -c 1-16)" > $@.new
+	@echo "spef $(if $(POWER_SPEF),$(call power_source_name,$(POWER_SPEF)) sha256 $$(sha256sum < $(POWER_PARASITICS) | cut -c 1-16),none)" >> $@.new
 	@mv $@.new $@
 
 # Netlist and cell models for the simulation

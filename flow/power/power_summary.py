@@ -31,6 +31,9 @@ GROUP_KEYS = tuple("group_%s_mw" % name
 
 UNIT_ROWS = 12
 
+# Bounds are compared with each figure as the report prints it
+BOUND_DIGITS = 3
+
 FIGURE_KEYS = ("window_start_ns", "window_end_ns", "window_cycles", "in_valid_cycles", "out_valid_cycles",
                "compared_words")
 
@@ -97,11 +100,16 @@ def read_sources(path):
     if not os.path.isfile(path):
         raise Failure("missing %s" % path)
     sources = {}
+    root = os.getcwd()
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
-            match = re.match(r"^(odb|spef) (\S+ sha256 [0-9a-f]{16}|none)$", line.rstrip("\n"))
+            match = re.match(r"^(odb|spef) ((\S+) sha256 [0-9a-f]{16}|none)$", line.rstrip("\n"))
             if not match:
                 raise Failure("%s line %d unparsed: %r" % (path, number, line))
+            # A report names its sources from the project root, never by a folder of the build machine
+            source = match.group(3)
+            if source and os.path.isabs(source) and os.path.commonpath([root, source]) == root:
+                raise Failure("%s names %s by an absolute path under the project root" % (path, source))
             sources[match.group(1)] = match.group(2)
     if set(sources) != {"odb", "spef"}:
         raise Failure("%s lacks the odb or spef line" % path)
@@ -152,7 +160,7 @@ def percent(part, whole):
     return "%.2f%%" % (100.0 * part / whole)
 
 
-def write_report(path, sources, results, figures, failures, ratios, period_ns):
+def write_report(path, sources, results, figures, failures, ratios, bounds, period_ns):
     lines = ["Idle standard-cell power of ocmulgee_sdfec", ""]
     if results:
         first = results[WORKLOADS[0]] if WORKLOADS[0] in results else next(iter(results.values()))
@@ -202,16 +210,24 @@ def write_report(path, sources, results, figures, failures, ratios, period_ns):
                 rest = [sum(value for unit, value in results[name]["units"].items() if unit in units[UNIT_ROWS:])
                         for name in WORKLOADS]
                 lines.append("%-14s %9.3f %9.3f %9.3f" % ("other units", *rest))
-    if ratios:
+    if ratios or bounds:
         lines += ["", "Ratios of standard-cell power"]
         for label, value, limit in ratios:
             bound = "limit %.0f%%" % (100 * limit) if limit is not None else "information"
             verdict = "" if limit is None else ("pass" if value <= limit else "FAIL")
             lines.append("%-44s %7.2f%%  %-12s %s" % (label, 100 * value, bound, verdict))
-        lines += ["",
-                  "A parked stage is idle (specification, Clock gating and idle), so its ratio has the idle limit.",
-                  "In 200G mode half the lanes run at full load and half are parked, so one stage's",
-                  "share is the mean of the two."]
+        for label, value, limit in bounds:
+            verdict = "pass" if round(value, BOUND_DIGITS) <= limit else "FAIL"
+            lines.append("%-42s %7.3f mW  bound %.3f mW  %s" % (label, value, limit, verdict))
+        if ratios:
+            lines += ["",
+                      "A parked stage is idle (specification, Clock gating and idle), so its ratio has the idle limit.",
+                      "In 200G mode half the lanes run at full load and half are parked, so one stage's",
+                      "share is the mean of the two."]
+        if bounds:
+            lines += ["",
+                      "The bounds in mW are the run's own (POWER_FULL_MAX_MW, POWER_IDLE_CLOCK_MAX_MW). Each is",
+                      "held against its figure as printed, to 0.001 mW."]
     lines.append("")
     for failure in failures:
         lines.append("error: " + failure)
@@ -229,6 +245,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--period-ns", type=float, required=True, help="the SDC's clk period")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--full-max-mw", type=float, help="bound on full-load standard-cell power")
+    parser.add_argument("--idle-clock-max-mw", type=float, help="bound on idle power's clock column")
     parser.add_argument("build", help="folder with NAME.power and NAME.sim.log of each workload")
     args = parser.parse_args()
 
@@ -267,7 +285,21 @@ def main():
                 if limit is not None and value > limit:
                     failures.append("%s is %.2f%%, over %.0f%%" % (label, 100 * value, 100 * limit))
 
-    print(write_report(args.report, sources, results, figures, failures, ratios, args.period_ns))
+    # Bounds in mW: full-load standard cells, and the clock network's cells when idle
+    bounds = []
+    for label, limit, name, key in (("full load, standard cells", args.full_max_mw, "full", "standard_total_mw"),
+                                    ("idle, clock column", args.idle_clock_max_mw, "idle", "group_clock_mw")):
+        if limit is None:
+            continue
+        if name not in results:
+            failures.append("%s: bound of %.3f mW not checked, no %s result" % (label, limit, name))
+            continue
+        value = results[name][key]
+        bounds.append((label, value, limit))
+        if round(value, BOUND_DIGITS) > limit:
+            failures.append("%s is %.3f mW, over its bound of %.3f mW" % (label, value, limit))
+
+    print(write_report(args.report, sources, results, figures, failures, ratios, bounds, args.period_ns))
     return 1 if failures else 0
 
 
