@@ -31,7 +31,7 @@ model:
 # own checks on the routed design, then every check of the sign-off command.
 # signoff-record renews runs/signoff.csv from a whole run.
 SIGNOFF_OWN_CHECKS = tie-check tie-check-selftest scan-test-final scan-test-broken reports reports-selftest \
-  power-sources-check idle-power idle-power-selftest handoff handoff-check handoff-check-selftest
+  power-sources-check idle-power idle-power-selftest handoff handoff-check handoff-gds-check handoff-check-selftest
 
 signoff: final $(SIGNOFF_OWN_CHECKS)
 	signoff run $(SIGNOFF_CONFIG)
@@ -93,12 +93,12 @@ tie-check-selftest: synth
 	@echo "tie check selftest: the check fails with a limit of 0 loads"
 
 # The committed hand-off folder: the views that sign-off's rebuilt check
-# compares with the ones just built (signoff/ocmulgee_sdfec.toml). The GDS
-# is written without dates (flow/lib/gds_no_timestamps.py), so it is
-# compared too; its SHA-256 is committed beside it and the README names it.
+# compares with the ones just built (signoff/ocmulgee_sdfec.toml), and the
+# run's two reports. GDS, netlist and SPEF are built, never committed; the
+# GDS's SHA-256 stands in handoff/gds.sha256 (make handoff-gds-check).
 HANDOFF_COMMITTED := handoff
-HANDOFF_COMMITTED_VIEWS := ocmulgee_sdfec.gds.gz ocmulgee_sdfec.lef ocmulgee_sdfec_ss.lib ocmulgee_sdfec_ff.lib ocmulgee_sdfec.v.gz \
-  ocmulgee_sdfec_func.sdc ocmulgee_sdfec_shift.sdc ocmulgee_sdfec.gds.gz.sha256 idle_power.txt slice_placement.txt
+HANDOFF_COMMITTED_VIEWS := ocmulgee_sdfec.lef ocmulgee_sdfec_ss.lib ocmulgee_sdfec_ff.lib \
+  ocmulgee_sdfec_func.sdc ocmulgee_sdfec_shift.sdc idle_power.txt slice_placement.txt
 
 .PHONY: handoff-commit
 handoff-commit: handoff handoff-check

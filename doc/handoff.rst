@@ -3,7 +3,14 @@ Hand-off notes
 
 These notes are for placing the block ``ocmulgee_sdfec`` in the
 DSP. ``make handoff`` builds the views (the document Hand-off views lists
-them and how each is made); ``make handoff-check`` checks them.
+them and how each is made); ``make handoff-check`` checks them, and ``make
+handoff-gds-check`` holds the built GDS to the checksums in section Layout
+checksums.
+
+The repository commits the LEF, the timing models, the constraints and the
+two reports: ``handoff/`` holds release 1.0's and ``handoff-1.1/`` release
+1.1's. The GDS, the netlist and the SPEF are built by ``make handoff`` in
+the build folder and are never committed.
 
 Every figure marked *closure-3* comes from run ``closure-3``, read by the
 hand-off views, by that run's reports or by its sign-off report. In
@@ -18,8 +25,9 @@ from the specification, the interface and clocking documents or the
 constraints. A figure that no view or report gives yet is marked open.
 
 Run ``release-1.0``, a clean clone of commit 2cf326a in an empty
-build folder, rebuilt every committed view byte for byte (sign-off's
-``rebuilt`` check, 7 of 7) and gave the same figures, so each *closure-3*
+build folder, rebuilt every view then committed byte for byte, the GDS and
+the netlist among them (sign-off's ``rebuilt`` check, 7 of 7), and gave the
+same figures, so each *closure-3*
 figure is also the release's. The committed ``idle_power.txt`` differs from
 the release run's in one line, the checksum of the parasitics file that it
 read: the SPEF carries the date it was written. Its figures are equal.
@@ -44,7 +52,8 @@ Release 1.1
 Release 1.1 adds status bit 7, ``parked_input``: a valid word at the port
 while ``park`` is in force sets it, reset and the ring's ``clear`` clear it,
 and it is read in bit 31 of the ring frame (specification, Status). Its
-views are in ``handoff-1.1/`` and come from run ``release-1.1``; a figure
+committed views are in ``handoff-1.1/`` and come from run ``release-1.1``,
+and its GDS digests are in section Layout checksums; a figure
 marked *release-1.1* is that run's. Pins, pin order, outline and the place of
 every 1.0 cell are unchanged (sign-off's ``frozen`` check). Between the 1.0
 and the 1.1 views:
@@ -77,12 +86,17 @@ Views
      - file
    * - layout
      - ``ocmulgee_sdfec.gds.gz``, gzip without name or date, and its SHA-256
+       (built, not committed; section Layout checksums)
    * - abstract
      - ``ocmulgee_sdfec.lef``, 285 signal pins, VDD and VSS, 46,592 bytes
        (*closure-3*)
    * - netlist
      - ``ocmulgee_sdfec.v``, the routed netlist without fill and tap cells,
        and ``ocmulgee_sdfec.v.gz``, the same gzipped without name or date
+       (built, not committed)
+   * - parasitics
+     - ``ocmulgee_sdfec.spef.gz``, the final stage's extracted SPEF, gzip
+       without name or date (built, not committed; section Parasitics)
    * - constraints
      - ``ocmulgee_sdfec_func.sdc`` and ``ocmulgee_sdfec_shift.sdc``, the
        budgets at the ports
@@ -92,6 +106,69 @@ Views
        extracted SPEF read at each corner, VDD and VSS as pg_pins
    * - reports
      - ``idle_power.txt``, ``slice_placement.txt`` of the run
+
+Layout checksums
+----------------
+
+Each release's GDS is written without dates, so a rebuild of the same
+layout gives the same bytes. The table gives two SHA-256 digests for each
+release. The first is of ``ocmulgee_sdfec.gds.gz``, the hand-off view that
+``gzip -n -9`` writes (gzip 1.13 gives these bytes). The second is of the GDS itself, the
+flow's ``final.gds``, which is also what the view holds uncompressed. A
+different gzip build may compress to other bytes, so the GDS's own digest
+is the one that holds across machines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - run
+     - file
+     - SHA-256
+   * - 1.0
+     - ``release-1.0.1``
+     - ``ocmulgee_sdfec.gds.gz``
+     - ``1c6230dc67bf69caedb59e17a69eb2c254e5552926ae0daf5eb2dacc090b685d``
+   * - 1.0
+     - ``release-1.0.1``
+     - ``ocmulgee_sdfec.gds`` (``final.gds``)
+     - ``3818774ee2ad81ce15ef0da1fca665328e3f6957bc3d2515c80ca03c742acc30``
+   * - 1.1
+     - ``release-1.1``
+     - ``ocmulgee_sdfec.gds.gz``
+     - ``1d30e671745afa117b041bef94f2622df01c22a288144651feeaa9ce9b1c8c0a``
+   * - 1.1
+     - ``release-1.1``
+     - ``ocmulgee_sdfec.gds`` (``final.gds``)
+     - ``fa101eaddc37fd6d901ce25b8141c894568620b7e1b3f9e6acba950c60eb502b``
+
+The same digests stand in ``handoff/gds.sha256`` and
+``handoff-1.1/gds.sha256``, one row each with the file and the run. ``make
+handoff-gds-check`` compares the built view and the GDS inside it with
+``handoff/gds.sha256``; ``make eco1-handoff`` runs it against
+``handoff-1.1/gds.sha256``. The check fails on a digest that differs, on a
+missing row and on a line that does not read as a row.
+
+Parasitics
+----------
+
+``ocmulgee_sdfec.spef.gz`` is the final stage's ``final.spef``, compressed
+with ``gzip -n -9``. The final stage extracts it once with OpenRCX and the
+kit's rules file ``rcx_patterns.rules`` (process corner ``X``, extraction
+model index 0). The rules hold a single model, so the SPEF carries the
+kit's one set of wire RC and no SS or FF RC corner. The final stage's
+timing reports, the hand-off constraints and the timing models read this
+one SPEF at both SS and FF. Sign-off does not read it and extracts its own.
+Coupling capacitances below 0.1 fF are grounded. Run ``release-1.0.1``
+extracted 61,710 nets with 751,379 coupling capacitances and run
+``release-1.1`` 61,738 nets with 752,593 (logs of their final stages).
+
+The SPEF's header carries the time at which it was written, so two runs on
+one layout give different bytes. Run ``release-1.0.1`` wrote ``*DATE
+"02:42:37 Friday December 25, 2026"`` and run ``release-1.1`` ``*DATE
+"04:59:37 Friday December 25, 2026"``. For that reason the SPEF has no
+checksum here and no ``rebuilt`` entry, and ``idle_power.txt``, which names
+the SPEF's checksum, differs between runs in that line alone.
 
 Outline and pins
 ----------------
@@ -482,12 +559,16 @@ Open
 - Sign-off's ``drc`` ran the deck on 60 of the die's 300 windows and does
   not judge 63,366 markers in 19 rules that the kit's stock blocks also
   break (*closure-3*); a check of the whole GDS is open.
-- The hand-off folder's views are committed in ``handoff/`` and listed under
-  ``[[rebuilt]]``, so each whole sign-off run compares them with its own
-  rebuild. The GDS is written without dates since commit a6b8e60, so equal
-  layouts give equal bytes; the ``closure-3`` sign-off run itself read the
-  GDS written before that change, whose layout is equal (KLayout's
-  LayoutDiff) but whose bytes carry dates.
+- The LEF, the timing models and the constraints are committed in
+  ``handoff/`` and listed under ``[[rebuilt]]``, so each whole sign-off run
+  compares them with its own rebuild. The GDS and the netlist are not
+  committed, and sign-off compares neither with a committed copy. ``make
+  handoff-gds-check`` holds the GDS to its digests (section Layout
+  checksums), and no check holds the built netlist to a committed digest.
+- The GDS is written without dates since commit a6b8e60, so equal layouts
+  give equal bytes. The ``closure-3`` sign-off run itself read the GDS
+  written before that change, whose layout is equal (KLayout's LayoutDiff)
+  but whose bytes carry dates.
 - The mean arrival of ``clk`` at the registers reads 263.5 ps at SS in the
   constraints' header and 285.9 ps in the clock skew report, which applies
   the 5% late derate (*closure-3*). The derate explains about 13 ps of the

@@ -94,10 +94,8 @@ eco1-checks: eco1 eco1-selftest
 	  $(ECO1_FLOW)/reports/5_scan_chains.txt
 
 # 6. Own reports, as for 1.0: utilization against 1.0's floorplan, clock
-# skew, SLVT share, slice placement against 1.0's plan, idle power. The cell
-# count is left out: it tells a cell's kind by the names that the 1.0 flow
-# gives, and the ECO's copied cells (eco1_*) are none of them; the frozen
-# check counts the cells that the ECO added and removed.
+# skew, SLVT share, slice placement against 1.0's plan, cells by function,
+# idle power
 ECO1_REPORT_VARS = REPORTS_OUT=$(ECO1_REPORTS) REPORTS_FINAL_DB=$(ECO1_FLOW)/final.odb \
   REPORTS_START_DB=$(FLOW_OUT)/2_floorplan.odb REPORTS_SPEF=$(ECO1_FLOW)/final.spef \
   REPORTS_SLICE_PLAN=$(FLOW_OUT)/3_slices_plan.txt
@@ -106,7 +104,7 @@ ECO1_POWER_VARS = POWER_ODB=$(abspath $(ECO1_FLOW))/final.odb POWER_SPEF=$(abspa
 
 eco1-reports: eco1
 	$(MAKE) --no-print-directory report-utilization report-clock-skew report-slvt-share report-slice-placement \
-	  reports-selftest $(ECO1_REPORT_VARS)
+	  report-cell-count reports-selftest $(ECO1_REPORT_VARS)
 	$(MAKE) --no-print-directory idle-power idle-power-selftest $(ECO1_POWER_VARS)
 	$(MAKE) --no-print-directory eco1-leaf-arrivals
 
@@ -131,11 +129,14 @@ eco1-leaf-arrivals: eco1 $(FLOW_OUT)/final.odb
 ECO1_HANDOFF_VARS = FLOW_OUT=$(ECO1_FLOW) FLOW_LIB=$(FLOW_LIB) HANDOFF_OUT=$(ECO1_HANDOFF) \
   HANDOFF_WORK=$(ECO1_HANDOFF)-work HANDOFF_RUN=eco1 \
   HANDOFF_IDLE_POWER_SOURCE=$(abspath $(ECO1_REPORTS))/idle_power.txt \
-  HANDOFF_SLICE_SOURCE=$(abspath $(ECO1_REPORTS))/slice_placement.txt
+  HANDOFF_SLICE_SOURCE=$(abspath $(ECO1_REPORTS))/slice_placement.txt \
+  HANDOFF_GDS_TABLE=$(ECO1_HANDOFF_COMMITTED)/gds.sha256
 
+# The 1.1 GDS must equal run release-1.1's (handoff-1.1/gds.sha256)
 eco1-handoff: eco1-reports
-	$(MAKE) --no-print-directory handoff handoff-check handoff-check-selftest $(ECO1_HANDOFF_VARS)
+	$(MAKE) --no-print-directory handoff handoff-check handoff-gds-check handoff-check-selftest $(ECO1_HANDOFF_VARS)
 
+# The same views as make handoff-commit: LEF, models, constraints, reports
 eco1-handoff-commit: eco1-handoff
 	mkdir -p $(ECO1_HANDOFF_COMMITTED)
 	cd $(ECO1_HANDOFF) && cp $(HANDOFF_COMMITTED_VIEWS) $(abspath $(ECO1_HANDOFF_COMMITTED))/

@@ -1,6 +1,9 @@
-# Hand-off views for chip integration: GDS, abstract LEF, netlist, constraints
-# by mode, timing models at SS and FF, and the run's idle-power and
-# slice-placement reports, all in one folder.
+# Hand-off views for chip integration: GDS, abstract LEF, netlist, SPEF,
+# constraints by mode, timing models at SS and FF, and the run's idle-power
+# and slice-placement reports, all in one folder. The project commits only
+# the LEF, the models, the constraints and the reports (Makefile,
+# handoff-commit); GDS, netlist and SPEF stay in the build folder, and the
+# GDS's SHA-256 is committed in a table that handoff-gds-check reads.
 #
 # The views read the flow's final results as they stand and build none of
 # them: run 'make final' (and 'make reports idle-power') first. The inputs are
@@ -41,11 +44,14 @@ HANDOFF_SLICE_SOURCE ?= $(HANDOFF_FROM)/reports/own/slice_placement.txt
 HANDOFF_GDS := $(HANDOFF_OUT)/$(HANDOFF_DESIGN).gds.gz
 HANDOFF_LEF := $(HANDOFF_OUT)/$(HANDOFF_DESIGN).lef
 HANDOFF_NETLIST := $(HANDOFF_OUT)/$(HANDOFF_DESIGN).v
+HANDOFF_PARASITICS := $(HANDOFF_OUT)/$(HANDOFF_DESIGN).spef.gz
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_OUT)/$(HANDOFF_DESIGN)_$(mode).sdc)
 HANDOFF_LIBS := $(HANDOFF_OUT)/$(HANDOFF_DESIGN)_ss.lib $(HANDOFF_OUT)/$(HANDOFF_DESIGN)_ff.lib
 HANDOFF_REPORTS := $(HANDOFF_OUT)/idle_power.txt $(HANDOFF_OUT)/slice_placement.txt
 HANDOFF_VIEWS := $(HANDOFF_GDS) $(HANDOFF_GDS).sha256 $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_NETLIST).gz \
-  $(HANDOFF_SDCS) $(HANDOFF_LIBS) $(HANDOFF_REPORTS)
+  $(HANDOFF_PARASITICS) $(HANDOFF_SDCS) $(HANDOFF_LIBS) $(HANDOFF_REPORTS)
+# SHA-256 of the release's GDS with the run that gave it
+HANDOFF_GDS_TABLE ?= handoff/gds.sha256
 
 # Kit corner of each model: ss is the flow's slow corner, ff its fast one
 handoff_corner_ss := slow
@@ -68,7 +74,7 @@ define handoff_need_setup
 	@test -f "$(FLOW_SETUP)" || { echo "handoff: FAIL, FLOW_SETUP $(FLOW_SETUP) does not exist"; exit 1; }
 endef
 
-.PHONY: handoff handoff-check handoff-check-selftest liberty-order-test
+.PHONY: handoff handoff-check handoff-gds-check handoff-check-selftest liberty-order-test
 
 # One OpenROAD session at a time, each on 4 threads
 .NOTPARALLEL: handoff handoff-check handoff-check-selftest
@@ -101,9 +107,16 @@ $(HANDOFF_NETLIST): $(HANDOFF_NETLIST_SOURCE)
 	cp $< $@.new
 	@mv $@.new $@
 
-# The netlist compressed without a name or date, so that its bytes repeat;
-# this is the copy that the project commits
+# The netlist compressed without a name or date, so that its bytes repeat
 $(HANDOFF_NETLIST).gz: $(HANDOFF_NETLIST)
+	gzip -n -9 -c $< > $@.new
+	@mv $@.new $@
+
+# Parasitics: the final stage's one extraction, compressed as the GDS is.
+# write_spef puts the time of writing in the *DATE line, so two runs on one
+# layout still give different bytes.
+$(HANDOFF_PARASITICS): $(HANDOFF_SPEF)
+	@mkdir -p $(@D)
 	gzip -n -9 -c $< > $@.new
 	@mv $@.new $@
 
@@ -174,9 +187,18 @@ handoff-check: $(HANDOFF_VIEWS)
 	  --fast $(HANDOFF_OUT)/$(HANDOFF_DESIGN)_ff.lib --netlist $(HANDOFF_NETLIST) --module $(HANDOFF_DESIGN) \
 	  --constant $(HANDOFF_MODEL_CONSTANTS) --no-hold $(HANDOFF_MODEL_NO_HOLD)
 
-# Self-test: the pin check on bad copies of the LEF, on a missing LEF, and
-# the model check with the fast model in the slow one's place. Each must fail
-# for its reason.
+# The built GDS against the release's table: the compressed view and the GDS
+# inside it. Only a rebuild of that release passes; a new layout needs its
+# own table.
+HANDOFF_GDS_CHECK = $(PYTHON) $(HANDOFF_SCRIPTS)/gds_digest_check.py --gds $(HANDOFF_GDS) --table
+
+handoff-gds-check: $(HANDOFF_GDS)
+	$(HANDOFF_GDS_CHECK) $(HANDOFF_GDS_TABLE)
+
+# Self-test: the pin check on bad copies of the LEF, on a missing LEF, the
+# model check with the fast model in the slow one's place, and the GDS check
+# on a table whose digest of the built GDS has one digit changed. Each must
+# fail for its reason.
 # $(1): case name, $(2): command, $(3): text that the failure must print
 HANDOFF_SELFTEST := $(HANDOFF_WORK)/selftest
 HANDOFF_CHECK_LEF = $(PYTHON) $(HANDOFF_SCRIPTS)/handoff_check.py --netlist $(HANDOFF_NETLIST) \
@@ -190,9 +212,10 @@ define handoff_expect_failure
 	@echo "handoff-check-selftest: $(1) fails as it must: $$(grep -m1 -F '$(3)' $(HANDOFF_SELFTEST)/$(1).log)"
 endef
 
-handoff-check-selftest: $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_LIBS)
+handoff-check-selftest: $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_LIBS) $(HANDOFF_GDS)
 	@rm -rf $(HANDOFF_SELFTEST)
 	@mkdir -p $(HANDOFF_SELFTEST)
+	@$(PYTHON) $(HANDOFF_SCRIPTS)/selftest_gds_table.py $(HANDOFF_GDS) $(HANDOFF_SELFTEST)/wrong_digest.sha256
 	@$(PYTHON) $(HANDOFF_SCRIPTS)/selftest_lef.py $(HANDOFF_LEF) $(HANDOFF_SELFTEST)
 	@$(HANDOFF_CHECK_LEF) $(HANDOFF_LEF) > $(HANDOFF_SELFTEST)/good.log 2>&1 \
 	  || { echo "handoff-check-selftest: the check fails on the good LEF"; tail -5 $(HANDOFF_SELFTEST)/good.log; exit 1; }
@@ -206,6 +229,7 @@ handoff-check-selftest: $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_LIBS)
 	  --slow $(HANDOFF_OUT)/$(HANDOFF_DESIGN)_ff.lib --fast $(HANDOFF_OUT)/$(HANDOFF_DESIGN)_ff.lib \
 	  --netlist $(HANDOFF_NETLIST) --module $(HANDOFF_DESIGN) --constant $(HANDOFF_MODEL_CONSTANTS) \
 	  --no-hold $(HANDOFF_MODEL_NO_HOLD),liberty-check: FAIL)
+	$(call handoff_expect_failure,wrong_gds_digest,$(HANDOFF_GDS_CHECK) $(HANDOFF_SELFTEST)/wrong_digest.sha256,has SHA-256)
 	@echo "handoff-check-selftest: PASS, the check failed on every bad input"
 
 # The canonical order on typed-in cases: two orders of the same timing groups

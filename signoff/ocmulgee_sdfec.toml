@@ -88,8 +88,10 @@ modes = ["func"]
 reason = "rst_n asserts each domain's reset asynchronously and is released through that domain's two-flop reset synchronizer"
 
 
-# Hand-off views: the committed copies in handoff/ against the ones that
-# make handoff builds from this run (flow/handoff.mk)
+# Hand-off views: the committed LEF, models and constraints in handoff/
+# against the ones that make handoff builds from this run (flow/handoff.mk).
+# GDS, netlist and SPEF are built, not committed; make handoff-gds-check
+# holds the GDS to its SHA-256 in handoff/gds.sha256.
 [[rebuilt]]
 committed = "handoff/ocmulgee_sdfec.lef"
 built = "build/handoff/ocmulgee_sdfec.lef"
@@ -99,13 +101,5 @@ committed = "handoff/ocmulgee_sdfec_*.lib"
 built = "build/handoff/ocmulgee_sdfec_*.lib"
 
 [[rebuilt]]
-committed = "handoff/ocmulgee_sdfec.v.gz"
-built = "build/handoff/ocmulgee_sdfec.v.gz"
-
-[[rebuilt]]
 committed = "handoff/ocmulgee_sdfec_*.sdc"
 built = "build/handoff/ocmulgee_sdfec_*.sdc"
-
-[[rebuilt]]
-committed = "handoff/ocmulgee_sdfec.gds.gz"
-built = "build/handoff/ocmulgee_sdfec.gds.gz"

@@ -122,8 +122,10 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n asserts each domain's reset asynchronously and is released through that domain's two-flop reset synchronizer"
 
-# Hand-off views of 1.1: the committed copies in handoff-1.1/ against the
-# ones that make eco1-handoff builds (eco/eco1_flow.mk)
+# Hand-off views of 1.1: the committed LEF, models and constraints in
+# handoff-1.1/ against the ones that make eco1-handoff builds
+# (eco/eco1_flow.mk). GDS, netlist and SPEF are built, not committed;
+# eco1-handoff holds the GDS to its SHA-256 in handoff-1.1/gds.sha256.
 [[rebuilt]]
 committed = "handoff-1.1/ocmulgee_sdfec.lef"
 built = "build/eco1/handoff/ocmulgee_sdfec.lef"
@@ -133,13 +135,5 @@ committed = "handoff-1.1/ocmulgee_sdfec_*.lib"
 built = "build/eco1/handoff/ocmulgee_sdfec_*.lib"
 
 [[rebuilt]]
-committed = "handoff-1.1/ocmulgee_sdfec.v.gz"
-built = "build/eco1/handoff/ocmulgee_sdfec.v.gz"
-
-[[rebuilt]]
 committed = "handoff-1.1/ocmulgee_sdfec_*.sdc"
 built = "build/eco1/handoff/ocmulgee_sdfec_*.sdc"
-
-[[rebuilt]]
-committed = "handoff-1.1/ocmulgee_sdfec.gds.gz"
-built = "build/eco1/handoff/ocmulgee_sdfec.gds.gz"
