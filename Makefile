@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/ocmulgee_sdfec.toml
 .PHONY: test model-test vectors-check unit-test signoff-ci signoff-early model signoff signoff-record
 
 # The CI test command
-test: model-test vectors-check unit-test reset4-test reset4-test-broken signoff-ci tie-check tie-check-selftest place-check signoff-early floorplan-check scan-test power-sources-check reports-selftest liberty-order-test eco1-sources signoff-eco1-ci
+test: model-test vectors-check unit-test reset4-test reset4-test-broken signoff-ci tie-check tie-check-selftest place-check signoff-early floorplan-check scan-test power-sources-check reports-selftest liberty-order-test eco1-sources signoff-eco1-ci signoff-lp-ci
 
 model-test:
 	$(PYTHON) -m pytest -q model/tests
@@ -45,6 +45,7 @@ include flow/power.mk
 include flow/handoff.mk
 include eco/eco1.mk
 include eco/eco1_flow.mk
+include flow/lp.mk
 
 # The report self-test reads the floorplan and placed databases
 reports-selftest: place

@@ -69,6 +69,12 @@ $(FLOW_LIB)/unpacked: $(FLOW_LIB_DIR)/unpack_liberty.sh
 # Files that every OpenROAD stage reads: the common start, the report
 # procedures and the block's set-up
 OPENROAD_COMMON = $(FLOW_LIB_DIR)/flow.tcl $(FLOW_LIB_DIR)/reports.tcl $(FLOW_SETUP)
+# Stage scripts of the tree and the tree repair, and the files that they
+# read besides the flow's: release 1.2 (flow/lp.mk) names its own
+FLOW_TREE_SCRIPT ?= $(FLOW_LIB_DIR)/cts.tcl
+FLOW_TREE_EXTRA ?=
+FLOW_CTS_REPAIR_SCRIPT ?= $(FLOW_LIB_DIR)/cts_repair.tcl
+FLOW_CTS_REPAIR_EXTRA ?=
 # The block's floorplan, clock and placement settings, read from placement on
 BLOCK_FLOORPLAN = $(FLOW_BLOCK)/floorplan.tcl
 BLOCK_CLOCK = $(FLOW_BLOCK)/clock.tcl
@@ -122,11 +128,11 @@ $(FLOW_OUT)/4_place.odb: $(FLOW_OUT)/4_place.digest
 # 5. Clock tree on the placed database, then scan chains in the order of its
 # leaves and the scanned netlist. The tree database keeps its stage number.
 $(FLOW_OUT)/6_1_tree.digest: $(FLOW_OUT)/4_place.odb FORCE
-	$(call write_digest,$(FLOW_OUT)/4_place.odb $(FLOW_LIB_DIR)/cts.tcl $(FLOW_LIB_DIR)/clock_gates.tcl \
-	  $(FLOW_LIB_DIR)/macro_clock.tcl $(BLOCK_CLOCK) $(PLACE_COMMON),FLOW_THREADS)
+	$(call write_digest,$(FLOW_OUT)/4_place.odb $(FLOW_TREE_SCRIPT) $(FLOW_LIB_DIR)/clock_gates.tcl \
+	  $(FLOW_LIB_DIR)/macro_clock.tcl $(BLOCK_CLOCK) $(PLACE_COMMON) $(FLOW_TREE_EXTRA),FLOW_THREADS)
 
 $(FLOW_OUT)/6_1_tree.odb: $(FLOW_OUT)/6_1_tree.digest
-	$(call run_stage,6_1_tree,$(OPENROAD) $(FLOW_LIB_DIR)/cts.tcl)
+	$(call run_stage,6_1_tree,$(OPENROAD) $(FLOW_TREE_SCRIPT))
 
 $(FLOW_OUT)/5_scan.digest: $(FLOW_OUT)/6_1_tree.odb FORCE
 	$(call write_digest,$(FLOW_OUT)/6_1_tree.odb $(FLOW_LIB_DIR)/scan.tcl $(FLOW_LIB_DIR)/scan_stitch.tcl \
@@ -137,11 +143,12 @@ $(FLOW_OUT)/5_scan.odb: $(FLOW_OUT)/5_scan.digest
 
 # 6. Leaf balancing, port registers, setup and hold repair
 $(FLOW_OUT)/6_cts.digest: $(FLOW_OUT)/5_scan.odb FORCE
-	$(call write_digest,$(FLOW_OUT)/5_scan.odb $(FLOW_LIB_DIR)/cts_repair.tcl $(FLOW_LIB_DIR)/post_cts_timing.tcl \
-	  $(FLOW_LIB_DIR)/clock_balance.tcl $(FLOW_LIB_DIR)/port_skew.tcl $(BLOCK_CLOCK) $(PLACE_COMMON),FLOW_THREADS)
+	$(call write_digest,$(FLOW_OUT)/5_scan.odb $(FLOW_CTS_REPAIR_SCRIPT) $(FLOW_LIB_DIR)/post_cts_timing.tcl \
+	  $(FLOW_LIB_DIR)/clock_balance.tcl $(FLOW_LIB_DIR)/port_skew.tcl $(BLOCK_CLOCK) $(PLACE_COMMON) \
+	  $(FLOW_CTS_REPAIR_EXTRA),FLOW_THREADS)
 
 $(FLOW_OUT)/6_cts.odb: $(FLOW_OUT)/6_cts.digest
-	$(call run_stage,6_2_cts_repair,$(OPENROAD) $(FLOW_LIB_DIR)/cts_repair.tcl)
+	$(call run_stage,6_2_cts_repair,$(OPENROAD) $(FLOW_CTS_REPAIR_SCRIPT))
 
 # 7. Global route with repair and antennas, then detailed route
 POST_CTS_COMMON = $(FLOW_LIB_DIR)/post_cts_timing.tcl $(BLOCK_CLOCK) $(PLACE_COMMON)

@@ -1,0 +1,17 @@
+# Flavour swap of ocmulgee_sdfec release 1.2 (power plan, Flavours)
+# LVT cells take their RVT twins where the slack allows: an RVT SDFHx1
+# draws 6 to 7% less energy a clock edge than the LVT one (the kit's TT
+# tables), and the 8,033 registers drew 11.5 mW inside the cells at full
+# load in release 1.1. At SS its clock-to-output is 23 ps longer and its
+# setup 11 ps longer; at FF its clock-to-output is 7 ps longer, which helps
+# hold. Clock-network cells keep their flavour, so the tree's arrivals stay.
+set flavour_from L
+set flavour_to R
+set flavour_functions {register logic repair port}
+# Rounds from the most setup slack down, in ps at SS
+set flavour_thresholds {300 220 170 140 115 95 80 68 58 50}
+# Targets after the swap, on the ECO's extracted parasitics: 10 ps over the
+# specification's +20 ps setup margin at SS for the difference to sign-off's
+# timing, and the ECO's own hold margin at FF
+set flavour_setup_target 30
+set flavour_hold_target 6

@@ -1,0 +1,95 @@
+# Flavour swap stage of release 1.2, on the database that the ECO stage
+# wrote: cells of the block's functions go to the slower, lower-power
+# flavour where setup at the setup corner and hold at the hold corner keep
+# the block's targets (flavour_swap.tcl). No cell moves and no wire changes.
+# Environment: the flow's, and FLAVOUR_IN, FLAVOUR_SPEF (the ECO's extracted
+# parasitics of FLAVOUR_IN; empty for placement estimates in a trial),
+# FLAVOUR_OUT and FLAVOUR_REPORT.
+source $::env(FLOW_LIB_DIR)/flow.tcl
+source $::env(FLOW_BLOCK)/clock.tcl
+source $::env(FLOW_BLOCK)/eco.tcl
+source $::env(FLOW_BLOCK)/power.tcl
+source $::env(FLOW_LIB_DIR)/post_cts_timing.tcl
+source $::env(FLOW_LIB_DIR)/eco_procedures.tcl
+source $::env(FLOW_LIB_DIR)/flavour_swap.tcl
+source $::env(FLOW_LIB_DIR)/../reports/report_common.tcl
+source $::env(FLOW_LIB_DIR)/../reports/cell_function.tcl
+
+set flavour_in $::env(FLAVOUR_IN)
+set flavour_spef $::env(FLAVOUR_SPEF)
+set flavour_out $::env(FLAVOUR_OUT)
+set report_file $::env(FLAVOUR_REPORT)
+file delete -force $report_file
+
+read_db $flavour_in
+post_cts_timing
+set block [ord::get_db_block]
+if {$flavour_spef ne ""} {
+  eco::read_parasitics $flavour_spef $eco_corners
+  set parasitics "extracted, $flavour_spef"
+} else {
+  estimate_parasitics -placement
+  set ::flavour_estimate 1
+  set parasitics "placement estimate (trial)"
+}
+cell_function_init $block
+
+proc flavour_counts {block} {
+  set counts [dict create]
+  foreach inst [$block getInsts] {
+    set function [cell_function $inst]
+    if {$function in {macro tap fill decap}} {
+      continue
+    }
+    regexp {_([A-Z]+)$} [[$inst getMaster] getName] -> flavour
+    dict incr counts "$function $flavour"
+  }
+  return $counts
+}
+
+set counts_before [flavour_counts $block]
+set before [eco::figures $eco_setup_corner $eco_hold_corner]
+set result [flavour::swap $block $flavour_functions $flavour_from $flavour_to $flavour_thresholds \
+  $eco_setup_corner $flavour_setup_target $eco_hold_corner $flavour_hold_target]
+set after [eco::figures $eco_setup_corner $eco_hold_corner]
+set counts_after [flavour_counts $block]
+
+write_db $flavour_out
+
+set lines {}
+lappend lines "Flavour swap: $flavour_in -> $flavour_out"
+lappend lines "parasitics: $parasitics"
+lappend lines "cells of functions {$flavour_functions} from flavour $flavour_from to $flavour_to"
+lappend lines "targets: setup at least $flavour_setup_target ps at $eco_setup_corner, hold at least $flavour_hold_target ps at $eco_hold_corner"
+lappend lines [eco::format_figures before $before]
+lappend lines [eco::format_figures after $after]
+lappend lines "candidates: [dict get $result candidates], swapped: [dict size [dict get $result swapped]], taken back: [dict get $result reverted]"
+lappend lines "rounds (threshold ps, tried, taken back, setup ps, hold ps):"
+foreach round [dict get $result rounds] {
+  lappend lines [format "  %5.0f %7d %6d %8.1f %8.1f" {*}$round]
+}
+lappend lines "cells by function and flavour, before and after:"
+foreach key [lsort [dict keys [dict merge $counts_before $counts_after]]] {
+  set old [expr {[dict exists $counts_before $key] ? [dict get $counts_before $key] : 0}]
+  set new [expr {[dict exists $counts_after $key] ? [dict get $counts_after $key] : 0}]
+  lappend lines [format "  %-16s %8d %8d" $key $old $new]
+}
+set failures {}
+if {[dict get $after setup_ps] < $flavour_setup_target} {
+  lappend failures "setup [dict get $after setup_ps] ps under the target"
+}
+if {[dict get $after hold_ps] < [expr {min($flavour_hold_target, [dict get $before hold_ps])}]} {
+  lappend failures "hold [dict get $after hold_ps] ps under the target and under the ECO's"
+}
+if {[llength $failures] == 0} {
+  lappend lines "flavour: PASS"
+} else {
+  lappend lines "flavour: FAIL ([join $failures {, }])"
+}
+set channel [open $report_file w]
+puts $channel [join $lines \n]
+close $channel
+puts [join $lines \n]
+if {[llength $failures] > 0} {
+  exit 1
+}

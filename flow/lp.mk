@@ -1,0 +1,176 @@
+# Release 1.2: the 1.1 function implemented afresh for lower standard-cell
+# power at full load (power plan, doc/power_plan.rst). The flow's stages run
+# in a sub-make on the copy of the 1.1 sources that make eco1-sources writes,
+# with the release's block files (flow/block_lp: release 1.0's set-up and
+# floorplan, its own clock tree) and its own tree and tree-repair scripts.
+
+LP_OUT := build/lp
+LP_FLOW := $(LP_OUT)/flow
+LP_BLOCK := flow/block_lp
+LP_SETUP := $(LP_BLOCK)/setup.tcl
+# The release's block files source release 1.0's, so both are stage inputs
+LP_STAGE_VARS = FLOW_OUT=$(LP_FLOW) FLOW_BLOCK=$(LP_BLOCK) FLOW_SETUP=$(LP_SETUP) \
+  RTL_FILE_LIST=$(ECO1_FILE_LIST) \
+  OPENROAD_COMMON="$(FLOW_LIB_DIR)/flow.tcl $(FLOW_LIB_DIR)/reports.tcl $(LP_SETUP) $(FLOW_BLOCK)/setup.tcl" \
+  BLOCK_FLOORPLAN="$(LP_BLOCK)/floorplan.tcl $(FLOW_BLOCK)/floorplan.tcl" \
+  BLOCK_CLOCK="$(LP_BLOCK)/clock.tcl $(FLOW_BLOCK)/clock.tcl" \
+  FLOW_TREE_SCRIPT=$(FLOW_LIB_DIR)/cts_low_power.tcl \
+  FLOW_CTS_REPAIR_SCRIPT=$(FLOW_LIB_DIR)/cts_repair_low_power.tcl \
+  FLOW_CTS_REPAIR_EXTRA=$(FLOW_LIB_DIR)/clock_balance_sinks.tcl
+
+.PHONY: lp-synth lp-place lp-tree lp-cts lp-route
+
+# The flow's stages, each as make rebuilds it
+lp-synth lp-place lp-tree lp-cts lp-route: lp-%: eco1-sources
+	$(MAKE) --no-print-directory $* $(LP_STAGE_VARS)
+
+LP_ENV = $(FLOW_ENV) FLOW_OUT=$(LP_FLOW) FLOW_LIB=$(LP_FLOW)/lib FLOW_BLOCK=$(LP_BLOCK) FLOW_SETUP=$(LP_SETUP) \
+  RTL_FILE_LIST=$(ECO1_FILE_LIST)
+LP_OPENROAD = env $(LP_ENV) openroad -threads $(FLOW_THREADS) -no_init -exit
+LP_BLOCK_FILES = $(LP_BLOCK)/setup.tcl $(FLOW_BLOCK)/setup.tcl $(LP_BLOCK)/floorplan.tcl $(FLOW_BLOCK)/floorplan.tcl \
+  $(LP_BLOCK)/clock.tcl $(FLOW_BLOCK)/clock.tcl $(LP_BLOCK)/eco.tcl $(FLOW_BLOCK)/eco.tcl $(LP_BLOCK)/power.tcl
+LP_FLAVOUR_FILES = $(FLOW_LIB_DIR)/flavour_stage.tcl $(FLOW_LIB_DIR)/flavour_swap.tcl \
+  flow/reports/report_common.tcl flow/reports/cell_function.tcl
+LP_COMMON = $(FLOW_LIB_DIR)/flow.tcl $(FLOW_LIB_DIR)/reports.tcl $(FLOW_LIB_DIR)/post_cts_timing.tcl \
+  $(FLOW_LIB_DIR)/place_settings.tcl $(FLOW_SDC_FILES) $(LP_BLOCK_FILES)
+
+# Stage runner with the 1.2 logs
+# $(1): stage name, $(2): command
+define lp_stage
+	@mkdir -p $(LP_FLOW)/logs $(LP_FLOW)/reports
+	@echo "lp: $(1)"
+	@$(2) > $(LP_FLOW)/logs/$(1).log 2>&1 || { tail -40 $(LP_FLOW)/logs/$(1).log; exit 1; }
+endef
+
+.PHONY: lp lp-checks lp-reports lp-power-breakdown lp-handoff lp-handoff-commit lp-pictures lp-signoff lp-signoff-record
+
+# The sub-make of the flow's stages has FLOW_OUT set to the release's folder;
+# these rules of the release's own last stages stay out of it
+ifneq ($(FLOW_OUT),$(LP_FLOW))
+
+# ECO stage as the flow's (extraction, repair, routing of what it touched),
+# then the flavour swap on its database and extracted parasitics, then the
+# slice report. The database is copied to its place only once all passed.
+$(LP_FLOW)/7_3_eco.digest: lp-route FORCE
+	$(call write_digest,$(LP_FLOW)/7_route.odb $(FLOW_LIB_DIR)/eco.tcl $(FLOW_LIB_DIR)/eco_procedures.tcl \
+	  $(LP_FLAVOUR_FILES) $(FLOW_LIB_DIR)/slice_report.tcl $(LP_COMMON),FLOW_THREADS)
+
+$(LP_FLOW)/7_3_eco.odb: $(LP_FLOW)/7_3_eco.digest
+	$(call lp_stage,7_3_eco_extract,env ECO_STEP=extract ECO_IN=$(LP_FLOW)/7_route.odb ECO_DIR=$(LP_FLOW)/eco \
+	  ECO_SPEF=$(LP_FLOW)/eco/eco_before.spef $(LP_OPENROAD) $(FLOW_LIB_DIR)/eco.tcl)
+	$(call lp_stage,7_3_eco,env ECO_STEP=repair ECO_IN=$(LP_FLOW)/7_route.odb ECO_DIR=$(LP_FLOW)/eco \
+	  ECO_SPEF=$(LP_FLOW)/eco/eco_before.spef ECO_OUT=$(LP_FLOW)/eco/7_3_eco_repaired.odb $(LP_OPENROAD) $(FLOW_LIB_DIR)/eco.tcl)
+	@cat $(LP_FLOW)/eco/eco_report.txt
+	$(call lp_stage,7_4_flavour,env FLAVOUR_IN=$(LP_FLOW)/eco/7_3_eco_repaired.odb FLAVOUR_SPEF=$(LP_FLOW)/eco/eco_after.spef \
+	  FLAVOUR_OUT=$(LP_FLOW)/eco/7_3_eco.odb FLAVOUR_REPORT=$(LP_FLOW)/reports/7_4_flavour.txt \
+	  $(LP_OPENROAD) $(FLOW_LIB_DIR)/flavour_stage.tcl)
+	@tail -1 $(LP_FLOW)/reports/7_4_flavour.txt
+	$(call lp_stage,7_3_slice_report,env SLICE_DB=$(LP_FLOW)/eco/7_3_eco.odb \
+	  SLICE_REPORT=$(LP_FLOW)/reports/7_3_slice_report.txt $(LP_OPENROAD) $(FLOW_LIB_DIR)/slice_report.tcl)
+	@tail -1 $(LP_FLOW)/reports/7_3_slice_report.txt
+	cp $(LP_FLOW)/eco/7_3_eco.odb $@
+
+# Fill, final database, netlist, parasitics, GDS and picture
+$(LP_FLOW)/final.digest: $(LP_FLOW)/7_3_eco.odb FORCE
+	$(call write_digest,$(LP_FLOW)/7_3_eco.odb $(FLOW_LIB_DIR)/final.tcl $(FLOW_LIB_DIR)/gds.sh \
+	  $(FLOW_LIB_DIR)/gds_no_timestamps.py $(FLOW_LIB_DIR)/block_value.tcl $(FLOW_LIB_DIR)/final_picture.sh \
+	  $(FLOW_LIB_DIR)/routed_image.py $(LP_COMMON),FLOW_THREADS)
+
+$(LP_FLOW)/final.odb: $(LP_FLOW)/final.digest
+	$(call lp_stage,8_final,$(LP_OPENROAD) $(FLOW_LIB_DIR)/final.tcl)
+	$(call lp_stage,8_gds,env FLOW_HOME=$(FLOW_HOME) FLOW_LIB=$(LP_FLOW)/lib FLOW_SETUP=$(LP_SETUP) \
+	  $(FLOW_LIB_DIR)/gds.sh $(LP_FLOW))
+	$(call lp_stage,8_picture,env FLOW_HOME=$(FLOW_HOME) $(FLOW_LIB_DIR)/final_picture.sh $(LP_FLOW))
+
+endif
+
+lp: $(LP_FLOW)/final.odb
+
+# Own checks: the scan flush test on the 1.2 netlist with its chain list,
+# and its failure on a broken chain
+lp-checks: lp
+	SCAN_BUILD_DIR=$(LP_OUT)/scan-final tb/scan/run_scan_flush.sh $(LP_FLOW)/final.v $(LP_FLOW)/reports/5_scan_chains.txt
+	SCAN_BUILD_DIR=$(LP_OUT)/scan-broken tb/scan/run_scan_flush_broken.sh $(LP_FLOW)/final.v \
+	  $(LP_FLOW)/reports/5_scan_chains.txt
+
+# Own reports: utilization against the 1.2 floorplan, clock skew, SLVT share,
+# slice placement against the 1.2 plan, cells by function, and idle power
+# with the power plan's bounds: full-load standard-cell power at most
+# 30.56 mW (90% of release 1.1's 33.96 mW) and the idle clock column at most
+# release 1.1's 1.553 mW. The report self-tests run with release 1.0's.
+LP_REPORTS := $(LP_FLOW)/reports/own
+LP_REPORT_VARS = REPORTS_OUT=$(LP_REPORTS) REPORTS_FINAL_DB=$(LP_FLOW)/final.odb \
+  REPORTS_START_DB=$(LP_FLOW)/2_floorplan.odb REPORTS_SPEF=$(LP_FLOW)/final.spef \
+  REPORTS_SLICE_PLAN=$(LP_FLOW)/3_slices_plan.txt
+LP_POWER_VARS = POWER_ODB=$(abspath $(LP_FLOW))/final.odb POWER_SPEF=$(abspath $(LP_FLOW))/final.spef \
+  POWER_OUT=$(LP_OUT)/power POWER_REPORT=$(LP_REPORTS)/idle_power.txt \
+  POWER_FULL_MAX_MW=30.56 POWER_IDLE_CLOCK_MAX_MW=1.553
+
+lp-reports: lp
+	$(MAKE) --no-print-directory report-utilization report-clock-skew report-slvt-share report-slice-placement \
+	  report-cell-count $(LP_REPORT_VARS)
+	$(MAKE) --no-print-directory idle-power idle-power-selftest $(LP_POWER_VARS)
+	$(MAKE) --no-print-directory lp-power-breakdown
+
+# Power breakdown of 1.2 and of 1.1 at full load and idle: each cell's power
+# from the idle-power report's VCDs, by function, unit and clock-tree level
+# (power plan, Breakdown)
+LP_BREAKDOWN := $(LP_REPORTS)/power_breakdown
+LP_BREAKDOWN_ENV = FLOW_LIB=$(LP_FLOW)/lib FLOW_HOME=$(FLOW_HOME) POWER_SDC=$(POWER_SDC) POWER_SCOPE=sdfec_power_tb/dut
+
+# $(1): release, $(2): idle-power output folder, $(3): workload
+define lp_breakdown
+	@mkdir -p $(LP_BREAKDOWN)
+	env $(LP_BREAKDOWN_ENV) POWER_ODB=$(2)/database.odb POWER_SPEF=$(2)/database.spef POWER_VCD=$(2)/$(3).vcd \
+	  BREAKDOWN_OUT=$(LP_BREAKDOWN)/$(1)_$(3).tsv openroad -threads 1 -no_init -exit flow/power/power_breakdown.tcl \
+	  > $(LP_BREAKDOWN)/$(1)_$(3).log 2>&1 || { tail -5 $(LP_BREAKDOWN)/$(1)_$(3).log; exit 1; }
+endef
+
+lp-power-breakdown:
+	$(call lp_breakdown,1.1,$(ECO1_OUT)/power,full)
+	$(call lp_breakdown,1.1,$(ECO1_OUT)/power,idle)
+	$(call lp_breakdown,1.2,$(LP_OUT)/power,full)
+	$(call lp_breakdown,1.2,$(LP_OUT)/power,idle)
+	$(PYTHON) flow/power/power_breakdown.py --report $(LP_BREAKDOWN).txt \
+	  1.1:$(LP_BREAKDOWN)/1.1_full.tsv:$(LP_BREAKDOWN)/1.1_idle.tsv \
+	  1.2:$(LP_BREAKDOWN)/1.2_full.tsv:$(LP_BREAKDOWN)/1.2_idle.tsv
+
+# Hand-off views of 1.2, as the 1.0 and 1.1 views are made; the GDS must
+# equal the one in handoff-1.2/gds.sha256, the development build's
+LP_HANDOFF := $(LP_OUT)/handoff
+LP_HANDOFF_COMMITTED := handoff-1.2
+LP_HANDOFF_VARS = FLOW_OUT=$(LP_FLOW) FLOW_LIB=$(LP_FLOW)/lib FLOW_SETUP=$(LP_SETUP) FLOW_BLOCK=$(LP_BLOCK) \
+  HANDOFF_OUT=$(LP_HANDOFF) HANDOFF_WORK=$(LP_HANDOFF)-work HANDOFF_RUN=lp \
+  HANDOFF_IDLE_POWER_SOURCE=$(abspath $(LP_REPORTS))/idle_power.txt \
+  HANDOFF_SLICE_SOURCE=$(abspath $(LP_REPORTS))/slice_placement.txt \
+  HANDOFF_GDS_TABLE=$(LP_HANDOFF_COMMITTED)/gds.sha256
+
+lp-handoff: lp-reports
+	$(MAKE) --no-print-directory handoff handoff-check handoff-gds-check handoff-check-selftest $(LP_HANDOFF_VARS)
+
+lp-handoff-commit: lp-reports
+	$(MAKE) --no-print-directory handoff handoff-check $(LP_HANDOFF_VARS)
+	mkdir -p $(LP_HANDOFF_COMMITTED)
+	cd $(LP_HANDOFF) && cp $(HANDOFF_COMMITTED_VIEWS) $(abspath $(LP_HANDOFF_COMMITTED))/
+
+# Picture of the routed 1.2 layout from the final DEF, as for 1.0 and 1.1
+lp-pictures: lp
+	$(call lp_stage,8_routed_picture,klayout -zz -r $(FLOW_LIB_DIR)/routed_layout_image.py \
+	  -rd input=$(LP_FLOW)/final.def -rd lefs=$(ROUTED_PICTURE_LEFS) -rd png=$(LP_FLOW)/reports/8_final_routed.png)
+
+# The 1.2 sign-off, after every 1.2 step above and 1.1's final database,
+# which [frozen] compares the pins and outline with
+LP_SIGNOFF_CONFIG := signoff/ocmulgee_sdfec_lp.toml
+
+lp-signoff: eco1 lp lp-checks lp-reports lp-handoff
+	signoff run $(LP_SIGNOFF_CONFIG)
+
+lp-signoff-record: eco1 lp lp-checks lp-reports lp-handoff
+	signoff run $(LP_SIGNOFF_CONFIG) --record
+
+# CI: lock and design of the 1.2 configuration. Its design file, RTL copy,
+# bench and vectors are the 1.1 configuration's, whose CI run
+# (signoff-eco1-ci) runs the bench on them.
+.PHONY: signoff-lp-ci
+signoff-lp-ci: eco1-sources
+	signoff run $(LP_SIGNOFF_CONFIG) --only lock,design --out build/signoff-lp-ci
