@@ -6,7 +6,8 @@ through it: first the architecture's first cut (findings R1 to R8), then the
 revised plan (cases A1 to A4). Later findings of the project's own runs are
 listed as P and C rows. The plan of release 1.1, the status bit
 ``parked_input`` added by an ECO on the 1.0 database, was reviewed once by
-reading (rows E1 to E5). Each row gives the failing case, its severity, the fix or the
+reading (rows E1 to E5). The power plan of release 1.2 was reviewed once by
+reading (rows L1 to L5). Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. The state column says
 whether that test or run has been done on the design as it stands; the README
 names the commit and run of every figure.
@@ -188,4 +189,34 @@ names the commit and run of every figure.
      - medium
      - The patches in ``eco/patches`` and the 1.1 design file are committed; ``make eco1-sources`` writes the patched copies that the design file names.
      - CI runs ``make eco1-sources`` and ``signoff run signoff/ocmulgee_sdfec_eco1.toml --only lock,design,bench`` from a clean checkout
+     - done
+   * - L1
+     - The two power measures compare unlike loads: sign-off's workload run is half idle, so a 10% cut at full load (33.96 to 30.56 mW, idle unchanged) reads 16.07 mW there, over a goal of 15.92 mW.
+     - high
+     - The 1.2 configuration sets its ``[power]`` window to the streaming part of the workload run (1,197 to 2,152 ns, 955 cycles in and out), and 1.1 is measured under it first: 34.24 mW.
+     - the 1.2 configuration's ``power`` check on the release-1.1 final database, then on 1.2
+     - LP1_STATE
+   * - L2
+     - The levers' low ends add up to about 8%, and an ECO of sizing and hold buffers reaches 2 to 6%.
+     - high
+     - A fresh implementation; the clock lever sized from a breakdown of 1.1's power by function, clock part and level before the first run (power plan, Breakdown of release 1.1).
+     - the breakdown (``flow/power/power_breakdown.py``), then the idle-power report of the first routed 1.2 layout
+     - LP2_STATE
+   * - L3
+     - Root clock gates placed by their sinks repeat run first-pass-3 (gates 70 to 110 um from the ``clk`` pin, mean arrival 362 to 404 ps, skew 173 ps), and the trunk ahead of them switches while they are closed.
+     - high
+     - The root gates stay at the pin (release 1.0's placement of them); the tree changes below them: leaf buffers sized by arrival, balancing by sink group.
+     - the clock skew report after the tree repair and on the routed 1.2 layout; the idle row's clock column at most 1.553 mW
+     - LP3_STATE
+   * - L4
+     - Moving the macros' clock to the registers' arrival undoes the hold fix of the register-to-macro paths; the worst FF hold of 1.1, +6.0 ps into ``u_bank2/u_macro``, would read about -11 ps.
+     - medium
+     - The macros' clock twins keep release 1.0's BUFx16f SLVT master one level above the leaf; the hold lever is left out, since the 759 hold cells of 1.1 draw 0.12 mW at full load.
+     - FF hold at least +5 ps in both modes at sign-off; hold cells by function in the cell-count reports of 1.1 and 1.2
+     - LP4_STATE
+   * - L5
+     - A goal on a figure that sign-off does not produce (the own report's 30.56 mW) stops the ``goals`` check, and the configuration could never pass.
+     - medium
+     - The only power goal is ``power_mw - macro_power_mw`` over the window, written as a formula goal (``value``) with the name ``standard_cell_power_mw``; the 30.56 mW bound sits in the idle-power report, whose self-test fails 0.01 mW above its figure.
+     - ``--only power,goals`` on the draft configuration with the 1.1 database (the goal read and failed at 34.24 mW against 30.81 mW; the goal written as a bare formula in ``figure`` was refused as an unknown figure); the idle-power self-test
      - done

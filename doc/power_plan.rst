@@ -126,31 +126,69 @@ Clock network
 ~~~~~~~~~~~~~
 
 - The four root gates stay at the ``clk`` pin; the tree below them changes.
-- Leaf buffers: the tree builder's sink buffer is BUFx4f LVT in place of
-  BUFx16f SLVT (``-sink_clustering_buffer``). Clusters stay at 16 sinks
-  within 30 um.
+- The tree is built as in release 1.0 (BUFx16f SLVT throughout). The tree
+  repair (``flow/lib/cts_repair_low_power.tcl``) then gives every leaf
+  buffer that drives registers alone BUFx4f LVT, and, one step a round,
+  a leaf whose registers' mean arrival lies above the built tree's latest
+  or whose slew at SS exceeds 40 ps takes the next of BUFx6f LVT, BUFx8
+  LVT, BUFx12f LVT and BUFx16f SLVT (``flow/lib/clock_balance_sinks.tcl``,
+  ``size_leaf_buffers``). Early leaves keep the small buffer, whose longer
+  delay stands in for balancing buffers.
+- The builder's own leaf buffer was tried first and left out: with BUFx4f
+  LVT as ``-sink_clustering_buffer`` the tree on the 1.2 placement came out
+  with its latest leaf at 353 ps and 318 ps of mean arrival after balancing
+  (trial lp-cts-1), against 330 and 299 ps for release 1.0's tree on the
+  same placement (trial lp-tree-v6); the builder's topology follows its leaf
+  buffer. Sizing by load alone left the latest leaf at 354 ps (trial
+  lp-tree-v5): its lateness lay above the leaf.
 - The upper tree and the root keep BUFx16f SLVT: with LVT buffers above the
-  leaves the latest leaf reached 347 ps at placement (trial lp-tree-v3),
-  over the 300 ps limit on mean insertion.
+  leaves the latest leaf reached 347 ps at placement (trial lp-tree-v3).
 - Larger clusters were tried and left out: 24 sinks within 40 um with
   BUFx6f leaves (trial lp-tree-v2) drew 0.4 mW less at placement but left
   140 of the 282 port registers late against the clock's mean arrival.
 - Leaf balancing groups the registers by the tree buffer that drives them
-  (``flow/lib/clock_balance_sinks.tcl``). Release 1.0's balancing put its
-  buffer in front of a tree buffer that drives registers and leaf buffers
-  alike, which delayed the leaves below it too: with BUFx4f leaves three of
-  them ended 33 ps past the ceiling (trial lp-tree-v1).
+  (``balance_clock_sinks``). Release 1.0's balancing put its buffer in
+  front of a tree buffer that drives registers and leaf buffers alike,
+  which delayed the leaves below it too: three leaves ended 33 ps past the
+  ceiling (trial lp-tree-v1). With the group's own buffer the last round is
+  checked as well.
 - The macros' clock twins stay BUFx16f SLVT (``flow/lib/cts_low_power.tcl``):
-  the twin copies the nearest leaf buffer's master, and the macros' early
-  clock is the hold fix of the register-to-macro paths.
-- Estimate: on release 1.0's placement with placement parasitics and the
-  clock's own activity, the clock network after leaf balancing drew
-  4.98 mW against 8.49 mW (trials lp-tree-v4 and lp-tree-v0), 3.5 mW less.
-  The routed 1.1 clock network draws 1.29 times the placement figure, so
-  the saving lies between 3.5 and 4.5 mW (10 to 13%).
-- Cost, same trials at placement: mean insertion at SS +5.6 ps (296.4 to
-  302.0 ps), register skew 48.8 to 47.3 ps, worst setup +7.9 ps, hold
-  buffers 514 to 524. Release 1.1's routed mean insertion is 285.9 ps.
+  the macros' early clock is the hold fix of the register-to-macro paths.
+- Estimate, on the 1.2 placement with placement parasitics and the clock's
+  own activity at TT, after leaf balancing (trials lp-tree-v7 and
+  lp-tree-v6):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - figure
+       - release 1.0's tree
+       - 1.2 tree
+     * - clock network power
+       - 8.50 mW
+       - 4.83 mW
+     * - leaf buffers
+       - 517 BUFx16f SLVT
+       - 447 BUFx4f, 68 BUFx6f, 1 BUFx8, 1 BUFx16f SLVT
+     * - balancing buffers
+       - 393
+       - 236
+     * - mean arrival at SS, registers
+       - 299.0 ps
+       - 295.7 ps
+     * - skew at SS, registers
+       - 69.6 ps
+       - 44.5 ps
+     * - hold cells after the tree repair
+       - 469
+       - 469
+
+  The saving is 3.7 mW at placement. The routed 1.1 clock network draws
+  1.29 times its placement figure, so the routed saving lies between 3.7
+  and 4.7 mW (11 to 14%).
+- Cost: none in insertion or skew at placement; worst setup after the tree
+  repair +45.2 ps, hold +5.0 ps (trial lp-tree-v7). Release 1.1's routed
+  mean insertion is 285.9 ps against the 300 ps limit.
 
 Hold repair
 ~~~~~~~~~~~
@@ -164,21 +202,39 @@ Hold repair
 Flavours
 ~~~~~~~~
 
-- After the ECO stage, LVT registers, logic, repair and port cells take
-  their RVT twins where the timing allows (``flow/lib/flavour_swap.tcl``,
-  settings in ``flow/block_lp/power.tcl``). The kit's flavours of a cell
-  share pins and outline, so no wire changes.
+- The flavour stage (``flow/lib/flavour_stage.tcl``, procedures in
+  ``flow/lib/flavour_swap.tcl``, settings in ``flow/block_lp/power.tcl``)
+  runs on the routed database with its extracted parasitics, ahead of the
+  flow's ECO stage, which then mends hold, slew and capacitance. The kit's
+  flavours of a cell share pins and outline, so no wire changes.
+- Setup first: while the worst setup slack at SS lies under +30 ps, the
+  cells on the worst path go a flavour faster (RVT to LVT to SLVT), a pass
+  at a time. The first routed 1.2 layout read +18.9 ps at SS before its
+  ECO (run lp-dev-1): the ring core's configuration register
+  ``alpha_row[4]`` into the row engine's lanes over a 78-load net, launched
+  on a balanced leaf of the free-running tree (289 ps) and captured on an
+  early leaf of the row tree (232 ps).
+- Then the swap: LVT registers, logic, repair and port cells take their RVT
+  twins in rounds from the most setup slack down (300 ps to 50 ps); after
+  each round the swapped cells on the worst path go back until setup at SS
+  is at least +30 ps (10 ps over the +20 ps margin, for the difference to
+  sign-off's timing) and hold at FF at least +6 ps, or at least what the
+  round found. Clock-network cells keep their flavour.
 - RVT SDFHx1 draws 6 to 7% less energy a clock edge than LVT; at SS its
   clock-to-output is 23 ps and its setup 11 ps longer, and at FF its
   clock-to-output is 7 ps longer, which adds hold slack.
-- Cells go in rounds from the most setup slack down; a round's cells on the
-  worst path go back to LVT until setup at SS is at least +30 ps (10 ps
-  over the +20 ps margin, for the difference to sign-off's timing) and hold
-  at FF at least +6 ps.
-- Measured on release 1.1's routed database (trial lp-flavour-1.1):
-  25,787 of 26,907 candidates swapped, setup +64.9 to +30.2 ps, hold +6.0
-  to +8.0 ps; full-load standard-cell power 33.956 to 33.102 mW, 0.85 mW
-  (2.5%) less: registers -0.36 mW, logic -0.38 mW, repair -0.06 mW.
+- Measured on release 1.1's routed database (trial lp-flavour-1.1, the swap
+  alone): 25,787 of 26,907 candidates swapped, setup +64.9 to +30.2 ps,
+  hold +6.0 to +8.0 ps; full-load standard-cell power 33.956 to 33.102 mW,
+  0.85 mW (2.5%) less: registers -0.36 mW, logic -0.38 mW, repair
+  -0.06 mW.
+- The ECO stage's router runs pin access again over the whole die. On the
+  1.2 layout it found no access point for ``u_row/u_sel/table_list[180]_reg/SE``
+  (DRT-1231), a pin that no step touched, twice (runs lp-dev-1 and
+  lp-dev-2). The stage then removes the wires of the nets of the pins so
+  named on the flavour stage's database, keeping their guides
+  (``flow/lib/access_nets.tcl``), and runs the ECO again, up to four times
+  (``flow/lp.mk``).
 
 Sizing
 ~~~~~~
@@ -190,5 +246,5 @@ Sizing
 Sum
 ~~~
 
-- Low ends: clock network 3.5 mW and flavours 0.85 mW, 4.35 mW (12.8%)
+- Low ends: clock network 3.7 mW and flavours 0.85 mW, 4.55 mW (13.4%)
   against the 3.40 mW (10%) needed.

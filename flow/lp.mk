@@ -27,9 +27,14 @@ lp-synth lp-place lp-tree lp-cts lp-route: lp-%: eco1-sources
 LP_ENV = $(FLOW_ENV) FLOW_OUT=$(LP_FLOW) FLOW_LIB=$(LP_FLOW)/lib FLOW_BLOCK=$(LP_BLOCK) FLOW_SETUP=$(LP_SETUP) \
   RTL_FILE_LIST=$(ECO1_FILE_LIST)
 LP_OPENROAD = env $(LP_ENV) openroad -threads $(FLOW_THREADS) -no_init -exit
+# Tries of the ECO stage, each after the nets of the pins that the router
+# found no access point for lost their wires
+LP_ECO_TRIES := 4
+# Pins known to have no access point in the ECO's routing of this layout
+LP_ACCESS_PINS := $(LP_BLOCK)/access_pins.txt
 LP_BLOCK_FILES = $(LP_BLOCK)/setup.tcl $(FLOW_BLOCK)/setup.tcl $(LP_BLOCK)/floorplan.tcl $(FLOW_BLOCK)/floorplan.tcl \
   $(LP_BLOCK)/clock.tcl $(FLOW_BLOCK)/clock.tcl $(LP_BLOCK)/eco.tcl $(FLOW_BLOCK)/eco.tcl $(LP_BLOCK)/power.tcl
-LP_FLAVOUR_FILES = $(FLOW_LIB_DIR)/flavour_stage.tcl $(FLOW_LIB_DIR)/flavour_swap.tcl \
+LP_FLAVOUR_FILES = $(FLOW_LIB_DIR)/flavour_stage.tcl $(FLOW_LIB_DIR)/flavour_swap.tcl $(FLOW_LIB_DIR)/access_nets.tcl \
   flow/reports/report_common.tcl flow/reports/cell_function.tcl
 LP_COMMON = $(FLOW_LIB_DIR)/flow.tcl $(FLOW_LIB_DIR)/reports.tcl $(FLOW_LIB_DIR)/post_cts_timing.tcl \
   $(FLOW_LIB_DIR)/place_settings.tcl $(FLOW_SDC_FILES) $(LP_BLOCK_FILES)
@@ -48,23 +53,50 @@ endef
 # these rules of the release's own last stages stay out of it
 ifneq ($(FLOW_OUT),$(LP_FLOW))
 
-# ECO stage as the flow's (extraction, repair, routing of what it touched),
-# then the flavour swap on its database and extracted parasitics, then the
-# slice report. The database is copied to its place only once all passed.
+# Extraction of the routed database, then the flavour stage on it (setup
+# to its target by faster flavours on the worst paths, then the swap to the
+# slower flavour by slack), then the flow's ECO stage on the flavour stage's
+# database with the same parasitics (no wire changed): hold, slew and
+# capacitance repair and the routing of what it touched. Then the slice
+# report. The database is copied to its place only once all passed.
 $(LP_FLOW)/7_3_eco.digest: lp-route FORCE
 	$(call write_digest,$(LP_FLOW)/7_route.odb $(FLOW_LIB_DIR)/eco.tcl $(FLOW_LIB_DIR)/eco_procedures.tcl \
-	  $(LP_FLAVOUR_FILES) $(FLOW_LIB_DIR)/slice_report.tcl $(LP_COMMON),FLOW_THREADS)
+	  $(LP_FLAVOUR_FILES) $(LP_ACCESS_PINS) $(FLOW_LIB_DIR)/slice_report.tcl $(LP_COMMON),FLOW_THREADS)
 
 $(LP_FLOW)/7_3_eco.odb: $(LP_FLOW)/7_3_eco.digest
 	$(call lp_stage,7_3_eco_extract,env ECO_STEP=extract ECO_IN=$(LP_FLOW)/7_route.odb ECO_DIR=$(LP_FLOW)/eco \
 	  ECO_SPEF=$(LP_FLOW)/eco/eco_before.spef $(LP_OPENROAD) $(FLOW_LIB_DIR)/eco.tcl)
-	$(call lp_stage,7_3_eco,env ECO_STEP=repair ECO_IN=$(LP_FLOW)/7_route.odb ECO_DIR=$(LP_FLOW)/eco \
-	  ECO_SPEF=$(LP_FLOW)/eco/eco_before.spef ECO_OUT=$(LP_FLOW)/eco/7_3_eco_repaired.odb $(LP_OPENROAD) $(FLOW_LIB_DIR)/eco.tcl)
-	@cat $(LP_FLOW)/eco/eco_report.txt
-	$(call lp_stage,7_4_flavour,env FLAVOUR_IN=$(LP_FLOW)/eco/7_3_eco_repaired.odb FLAVOUR_SPEF=$(LP_FLOW)/eco/eco_after.spef \
-	  FLAVOUR_OUT=$(LP_FLOW)/eco/7_3_eco.odb FLAVOUR_REPORT=$(LP_FLOW)/reports/7_4_flavour.txt \
+	$(call lp_stage,7_3_flavour,env FLAVOUR_IN=$(LP_FLOW)/7_route.odb FLAVOUR_SPEF=$(LP_FLOW)/eco/eco_before.spef \
+	  FLAVOUR_OUT=$(LP_FLOW)/eco/7_3_flavour.odb FLAVOUR_REPORT=$(LP_FLOW)/reports/7_3_flavour.txt \
 	  $(LP_OPENROAD) $(FLOW_LIB_DIR)/flavour_stage.tcl)
-	@tail -1 $(LP_FLOW)/reports/7_4_flavour.txt
+	@tail -1 $(LP_FLOW)/reports/7_3_flavour.txt
+	@# The ECO's router may find no access point for an untouched pin
+	@# (DRT-1231): the pins so far lose their nets' wires on the flavour
+	@# stage's database (access_nets.tcl) and the ECO runs again, at most
+	@# $(LP_ECO_TRIES) times
+	@# The pins listed in the block's file start the list
+	@rm -f $(LP_FLOW)/reports/7_3_access_nets.txt; pins="$$(sed -e 's/#.*//' $(LP_ACCESS_PINS))"; \
+	if [ -n "$$(echo $$pins)" ]; then \
+	  env $(LP_ENV) ACCESS_IN=$(LP_FLOW)/eco/7_3_flavour.odb ACCESS_OUT=$(LP_FLOW)/eco/7_3_eco_in.odb \
+	    ACCESS_PINS="$$pins" ACCESS_REPORT=$(LP_FLOW)/reports/7_3_access_nets.txt \
+	    openroad -threads $(FLOW_THREADS) -no_init -exit $(FLOW_LIB_DIR)/access_nets.tcl \
+	    > $(LP_FLOW)/logs/7_3_access_nets_0.log 2>&1 || { tail -20 $(LP_FLOW)/logs/7_3_access_nets_0.log; exit 1; }; \
+	else cp $(LP_FLOW)/eco/7_3_flavour.odb $(LP_FLOW)/eco/7_3_eco_in.odb; fi; \
+	for try in $$(seq 1 $(LP_ECO_TRIES)); do \
+	  echo "lp: 7_3_eco, try $$try"; \
+	  if env $(LP_ENV) ECO_STEP=repair ECO_IN=$(LP_FLOW)/eco/7_3_eco_in.odb ECO_DIR=$(LP_FLOW)/eco \
+	      ECO_SPEF=$(LP_FLOW)/eco/eco_before.spef ECO_OUT=$(LP_FLOW)/eco/7_3_eco.odb \
+	      openroad -threads $(FLOW_THREADS) -no_init -exit $(FLOW_LIB_DIR)/eco.tcl > $(LP_FLOW)/logs/7_3_eco_$$try.log 2>&1; then \
+	    cp $(LP_FLOW)/logs/7_3_eco_$$try.log $(LP_FLOW)/logs/7_3_eco.log; exit 0; fi; \
+	  new=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(LP_FLOW)/logs/7_3_eco_$$try.log); \
+	  if [ -z "$$new" ]; then tail -40 $(LP_FLOW)/logs/7_3_eco_$$try.log; exit 1; fi; \
+	  pins="$$pins $$new"; echo "lp: no access point for $$new"; \
+	  env $(LP_ENV) ACCESS_IN=$(LP_FLOW)/eco/7_3_flavour.odb ACCESS_OUT=$(LP_FLOW)/eco/7_3_eco_in.odb \
+	    ACCESS_PINS="$$pins" ACCESS_REPORT=$(LP_FLOW)/reports/7_3_access_nets.txt \
+	    openroad -threads $(FLOW_THREADS) -no_init -exit $(FLOW_LIB_DIR)/access_nets.tcl \
+	    > $(LP_FLOW)/logs/7_3_access_nets_$$try.log 2>&1 || { tail -20 $(LP_FLOW)/logs/7_3_access_nets_$$try.log; exit 1; }; \
+	done; echo "lp: 7_3_eco failed $(LP_ECO_TRIES) times"; exit 1
+	@cat $(LP_FLOW)/eco/eco_report.txt
 	$(call lp_stage,7_3_slice_report,env SLICE_DB=$(LP_FLOW)/eco/7_3_eco.odb \
 	  SLICE_REPORT=$(LP_FLOW)/reports/7_3_slice_report.txt $(LP_OPENROAD) $(FLOW_LIB_DIR)/slice_report.tcl)
 	@tail -1 $(LP_FLOW)/reports/7_3_slice_report.txt
@@ -110,7 +142,7 @@ lp-reports: lp
 	$(MAKE) --no-print-directory report-utilization report-clock-skew report-slvt-share report-slice-placement \
 	  report-cell-count $(LP_REPORT_VARS)
 	$(MAKE) --no-print-directory idle-power idle-power-selftest $(LP_POWER_VARS)
-	$(MAKE) --no-print-directory lp-power-breakdown
+	$(MAKE) --no-print-directory lp-power-breakdown lp-power-breakdown-selftest
 
 # Power breakdown of 1.2 and of 1.1 at full load and idle: each cell's power
 # from the idle-power report's VCDs, by function, unit and clock-tree level
@@ -134,6 +166,17 @@ lp-power-breakdown:
 	$(PYTHON) flow/power/power_breakdown.py --report $(LP_BREAKDOWN).txt \
 	  1.1:$(LP_BREAKDOWN)/1.1_full.tsv:$(LP_BREAKDOWN)/1.1_idle.tsv \
 	  1.2:$(LP_BREAKDOWN)/1.2_full.tsv:$(LP_BREAKDOWN)/1.2_idle.tsv
+
+# The breakdown must fail on a cell list with a line it cannot read
+.PHONY: lp-power-breakdown-selftest
+lp-power-breakdown-selftest:
+	@head -100 $(LP_BREAKDOWN)/1.2_full.tsv > $(LP_BREAKDOWN)/selftest_bad.tsv
+	@printf 'selftest_cell\tBUFx2_ASAP7_75t_L\tlogic\tnone\t0\ttop_level\t0.1\t0.1\t0\t0.2\n' >> $(LP_BREAKDOWN)/selftest_bad.tsv
+	@if $(PYTHON) flow/power/power_breakdown.py --report $(LP_BREAKDOWN)/selftest.txt \
+	    bad:$(LP_BREAKDOWN)/selftest_bad.tsv:$(LP_BREAKDOWN)/1.2_idle.tsv > $(LP_BREAKDOWN)/selftest.log 2>&1; then \
+	  echo "power breakdown selftest: a list with an unreadable level passed"; exit 1; fi
+	@grep -q "line 101 unparsed" $(LP_BREAKDOWN)/selftest.log || { cat $(LP_BREAKDOWN)/selftest.log; exit 1; }
+	@echo "power breakdown selftest: $$(cat $(LP_BREAKDOWN)/selftest.log)"
 
 # Hand-off views of 1.2, as the 1.0 and 1.1 views are made; the GDS must
 # equal the one in handoff-1.2/gds.sha256, the development build's

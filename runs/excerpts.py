@@ -2,7 +2,7 @@
 setup and hold paths, drop and power, global-route congestion, the ECO and
 slice reports, the clock skew and cell count reports, and the routed picture (make routed-picture).
 
-Usage: python3 runs/excerpts.py RUN BUILD LOG OUTDIR [eco1]
+Usage: python3 runs/excerpts.py RUN BUILD LOG OUTDIR [eco1|lp]
   RUN     the run's name, written into every header
   BUILD   the run's build folder (flow/ and signoff/ocmulgee_sdfec/ under it)
   LOG     the log of the run's make signoff (its sign-off lines are copied)
@@ -10,6 +10,9 @@ Usage: python3 runs/excerpts.py RUN BUILD LOG OUTDIR [eco1]
   eco1    release 1.1: eco1/flow/ and signoff/ocmulgee_sdfec_eco1/ under
           BUILD, and the ECO edit's report in place of the global route's
           congestion
+  lp      release 1.2: lp/flow/ and signoff/ocmulgee_sdfec_lp/ under BUILD,
+          and the flavour swap's report, the idle-power report and the
+          power breakdown as well
 
 A missing report or section stops the script with an error.
 """
@@ -86,12 +89,15 @@ def write(outdir, run, name, header, lines):
 
 
 def main():
-    if len(sys.argv) not in (5, 6) or (len(sys.argv) == 6 and sys.argv[5] != "eco1"):
+    if len(sys.argv) not in (5, 6) or (len(sys.argv) == 6 and sys.argv[5] not in ("eco1", "lp")):
         sys.exit(__doc__)
     run, build, log, outdir = sys.argv[1:5]
-    eco1 = len(sys.argv) == 6
-    flow = os.path.join(build, "eco1", "flow") if eco1 else os.path.join(build, "flow")
-    signoff = os.path.join(build, "signoff", "ocmulgee_sdfec_eco1" if eco1 else "ocmulgee_sdfec")
+    mode = sys.argv[5] if len(sys.argv) == 6 else ""
+    eco1 = mode == "eco1"
+    flow = {"eco1": os.path.join(build, "eco1", "flow"), "lp": os.path.join(build, "lp", "flow")}.get(
+        mode, os.path.join(build, "flow"))
+    signoff = os.path.join(build, "signoff", {"eco1": "ocmulgee_sdfec_eco1", "lp": "ocmulgee_sdfec_lp"}.get(
+        mode, "ocmulgee_sdfec"))
     os.makedirs(outdir, exist_ok=True)
     with open(os.path.join(signoff, "report.json")) as handle:
         report = json.load(handle)
@@ -125,11 +131,18 @@ def main():
           read(os.path.join(flow, "eco/eco_report.txt")))
     write(outdir, run, "slice_report_after_eco", f"Slice report after the ECO stage, flow run {run} (reports/7_3_slice_report.txt)",
           read(os.path.join(flow, "reports/7_3_slice_report.txt")))
-    # Release 1.1 runs no cell-count report, and its utilization stands in the make log
+    # Release 1.1's record has no cell count (the report ran on 1.1 only later),
+    # and its utilization stands in the make log
     names = ("clock_skew", "slvt_share") if eco1 else ("clock_skew", "cell_count", "utilization", "slvt_share")
     for name in names:
         write(outdir, run, name, f"Own report {name}, flow run {run} (reports/own/{name}.txt)",
               read(os.path.join(flow, f"reports/own/{name}.txt")))
+    if mode == "lp":
+        write(outdir, run, "flavour_report", f"Flavour swap report, flow run {run} (reports/7_3_flavour.txt)",
+              read(os.path.join(flow, "reports/7_3_flavour.txt")))
+        for name in ("idle_power", "power_breakdown"):
+            write(outdir, run, name, f"Own report {name}, flow run {run} (reports/own/{name}.txt)",
+                  read(os.path.join(flow, f"reports/own/{name}.txt")))
     picture = os.path.join(flow, "reports/8_final_routed.png")
     if not os.path.isfile(picture):
         sys.exit(f"excerpts: no picture {picture}")

@@ -1,4 +1,4 @@
-# Flavour swap of ocmulgee_sdfec release 1.2 (power plan, Flavours)
+# Flavours of ocmulgee_sdfec release 1.2 (power plan, Flavours)
 # LVT cells take their RVT twins where the slack allows: an RVT SDFHx1
 # draws 6 to 7% less energy a clock edge than the LVT one (the kit's TT
 # tables), and the 8,033 registers drew 11.5 mW inside the cells at full
@@ -15,3 +15,12 @@ set flavour_thresholds {300 220 170 140 115 95 80 68 58 50}
 # timing, and the ECO's own hold margin at FF
 set flavour_setup_target 30
 set flavour_hold_target 6
+
+# Setup first, ahead of the swap: cells on the worst setup path go a flavour
+# faster, RVT to LVT to SLVT, a pass at a time, until setup at SS meets the
+# target. The first routed 1.2 layout read +18.9 ps at SS before its ECO
+# (run lp-dev-1): a configuration register of the ring core into the row
+# engine's lanes over a 78-load net, launched late on a balanced leaf and
+# captured early.
+set flavour_speed_order {R L SL}
+set flavour_speed_passes 30

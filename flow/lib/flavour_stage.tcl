@@ -1,8 +1,10 @@
-# Flavour swap stage of release 1.2, on the database that the ECO stage
-# wrote: cells of the block's functions go to the slower, lower-power
-# flavour where setup at the setup corner and hold at the hold corner keep
-# the block's targets (flavour_swap.tcl). No cell moves and no wire changes.
-# Environment: the flow's, and FLAVOUR_IN, FLAVOUR_SPEF (the ECO's extracted
+# Flavour stage of release 1.2, on the routed database ahead of the ECO
+# stage: cells on the worst setup paths first go a flavour faster until
+# setup at the setup corner meets the block's target, then cells of the
+# block's functions go to the slower, lower-power flavour where setup and
+# hold keep their targets (flavour_swap.tcl). No cell moves and no wire
+# changes; the ECO stage then mends hold, slew and capacitance.
+# Environment: the flow's, and FLAVOUR_IN, FLAVOUR_SPEF (extracted
 # parasitics of FLAVOUR_IN; empty for placement estimates in a trial),
 # FLAVOUR_OUT and FLAVOUR_REPORT.
 source $::env(FLOW_LIB_DIR)/flow.tcl
@@ -49,8 +51,11 @@ proc flavour_counts {block} {
 
 set counts_before [flavour_counts $block]
 set before [eco::figures $eco_setup_corner $eco_hold_corner]
+set sped [flavour::speed_up $block $flavour_functions $flavour_speed_order $eco_setup_corner \
+  $flavour_setup_target $flavour_speed_passes]
+set after_speed [eco::figures $eco_setup_corner $eco_hold_corner]
 set result [flavour::swap $block $flavour_functions $flavour_from $flavour_to $flavour_thresholds \
-  $eco_setup_corner $flavour_setup_target $eco_hold_corner $flavour_hold_target]
+  $eco_setup_corner $flavour_setup_target $eco_hold_corner $flavour_hold_target [dict keys $sped]]
 set after [eco::figures $eco_setup_corner $eco_hold_corner]
 set counts_after [flavour_counts $block]
 
@@ -62,6 +67,8 @@ lappend lines "parasitics: $parasitics"
 lappend lines "cells of functions {$flavour_functions} from flavour $flavour_from to $flavour_to"
 lappend lines "targets: setup at least $flavour_setup_target ps at $eco_setup_corner, hold at least $flavour_hold_target ps at $eco_hold_corner"
 lappend lines [eco::format_figures before $before]
+lappend lines "speed-up: [dict size $sped] cells on the worst paths a flavour faster ([join $flavour_speed_order { to }])"
+lappend lines [eco::format_figures sped $after_speed]
 lappend lines [eco::format_figures after $after]
 lappend lines "candidates: [dict get $result candidates], swapped: [dict size [dict get $result swapped]], taken back: [dict get $result reverted]"
 lappend lines "rounds (threshold ps, tried, taken back, setup ps, hold ps):"

@@ -86,22 +86,33 @@ proc flavour::candidates {block functions from to} {
   return $candidates
 }
 
-# Cells of a set on the worst path to the worst endpoint of a corner (the
-# timer gives the worst path of each path group; the worst of those counts)
-proc flavour::cells_on_worst_path {corner min_max names} {
+# The database's name of an instance that the timer names: the database
+# escapes the brackets
+proc flavour::db_name {sta_name} {
+  return [string map {"\[" "\\\[" "\]" "\\\]"} $sta_name]
+}
+
+# The worst path of a corner; "" when there is none
+proc flavour::worst_path {corner min_max} {
   set worst ""
   foreach path [find_timing_paths -path_delay $min_max -corner $corner -group_path_count 1] {
     if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
       set worst $path
     }
   }
+  return $worst
+}
+
+# Cells of a set on the worst path to the worst endpoint of a corner (the
+# timer gives the worst path of each path group; the worst of those counts)
+proc flavour::cells_on_worst_path {corner min_max names} {
   set found {}
+  set worst [flavour::worst_path $corner $min_max]
   if {$worst eq ""} {
     return $found
   }
   foreach point [get_property $worst points] {
-    # The database escapes the brackets of a name that the timer gives plain
-    set cell [string map {"\[" "\\\[" "\]" "\\\]"} [get_full_name [[get_property $point pin] instance]]]
+    set cell [flavour::db_name [get_full_name [[get_property $point pin] instance]]]
     if {[dict exists $names $cell] && $cell ni $found} {
       lappend found $cell
     }
@@ -109,9 +120,64 @@ proc flavour::cells_on_worst_path {corner min_max names} {
   return $found
 }
 
+# Setup first: while the worst setup slack lies below the target, the cells
+# of the block's functions on the worst path take the next faster flavour
+# (the list runs from slow to fast), one step a pass. Returns the number of
+# cells changed and a dict of their old masters.
+proc flavour::speed_up {block functions flavours setup_corner setup_target passes} {
+  set changed [dict create]
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    if {[flavour::worst_ps $setup_corner max] >= $setup_target} {
+      break
+    }
+    set worst [flavour::worst_path $setup_corner max]
+    set steps 0
+    set seen [dict create]
+    foreach point [get_property $worst points] {
+      set name [flavour::db_name [get_full_name [[get_property $point pin] instance]]]
+      if {[dict exists $seen $name]} {
+        continue
+      }
+      dict set seen $name 1
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [cell_function $inst] ni $functions} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {![regexp {_([A-Z]+)$} $master -> flavour]} {
+        continue
+      }
+      set index [lsearch -exact $flavours $flavour]
+      if {$index < 0 || $index == [llength $flavours] - 1} {
+        continue
+      }
+      set twin [flavour::twin_name $master $flavour [lindex $flavours [expr {$index + 1}]]]
+      if {[[ord::get_db] findMaster $twin] eq "NULL"} {
+        continue
+      }
+      if {![dict exists $changed $name]} {
+        dict set changed $name $master
+      }
+      flavour::replace $name $twin
+      incr steps
+    }
+    flavour::refresh
+    puts [format "flavour: speed-up pass %d, %d cells a flavour faster, setup %.1f ps" \
+      $pass $steps [flavour::worst_ps $setup_corner max]]
+    if {$steps == 0} {
+      break
+    }
+  }
+  return $changed
+}
+
 # The swap; returns a dict of figures for the report
-proc flavour::swap {block functions from to thresholds setup_corner setup_target hold_corner hold_target} {
+proc flavour::swap {block functions from to thresholds setup_corner setup_target hold_corner hold_target {keep {}}} {
   set candidates [flavour::candidates $block $functions $from $to]
+  # Cells that the speed-up changed keep their new flavour
+  foreach name $keep {
+    dict unset candidates $name
+  }
   set swapped [dict create]
   set reverted [dict create]
   set rounds {}
@@ -127,9 +193,10 @@ proc flavour::swap {block functions from to thresholds setup_corner setup_target
       }
       dict set this_round $name $masters
     }
-    # Hold below its target before the round is not the swap's to mend: a
-    # slower cell only adds hold slack, so the round is held to what it found
+    # A target missed before the round is held to what the round found: the
+    # round mends only what it broke
     set hold_floor [expr {min($hold_target, [flavour::worst_ps $hold_corner min])}]
+    set setup_floor [expr {min($setup_target, [flavour::worst_ps $setup_corner max])}]
     dict for {name masters} $this_round {
       flavour::replace $name [lindex $masters 1]
     }
@@ -143,11 +210,11 @@ proc flavour::swap {block functions from to thresholds setup_corner setup_target
     while {[dict size $swapped] > 0} {
       set setup [flavour::worst_ps $setup_corner max]
       set hold [flavour::worst_ps $hold_corner min]
-      if {$setup >= $setup_target && $hold >= $hold_floor} {
+      if {$setup >= $setup_floor && $hold >= $hold_floor} {
         break
       }
-      set corner [expr {$setup < $setup_target ? $setup_corner : $hold_corner}]
-      set min_max [expr {$setup < $setup_target ? "max" : "min"}]
+      set corner [expr {$setup < $setup_floor ? $setup_corner : $hold_corner}]
+      set min_max [expr {$setup < $setup_floor ? "max" : "min"}]
       set cells [flavour::cells_on_worst_path $corner $min_max $swapped]
       if {[llength $cells] == 0} {
         # The worst path holds no swapped cell: the miss is not the swap's
