@@ -97,10 +97,14 @@ $(LP_FLOW)/7_3_eco.odb: $(LP_FLOW)/7_3_eco.digest
 	    > $(LP_FLOW)/logs/7_3_access_nets_$$try.log 2>&1 || { tail -20 $(LP_FLOW)/logs/7_3_access_nets_$$try.log; exit 1; }; \
 	done; echo "lp: 7_3_eco failed $(LP_ECO_TRIES) times"; exit 1
 	@cat $(LP_FLOW)/eco/eco_report.txt
-	$(call lp_stage,7_3_slice_report,env SLICE_DB=$(LP_FLOW)/eco/7_3_eco.odb \
+	$(call lp_stage,7_3_flavour_after_eco,env FLAVOUR_SWAP=0 FLAVOUR_IN=$(LP_FLOW)/eco/7_3_eco.odb \
+	  FLAVOUR_SPEF=$(LP_FLOW)/eco/eco_after.spef FLAVOUR_OUT=$(LP_FLOW)/eco/7_3_eco_sped.odb \
+	  FLAVOUR_REPORT=$(LP_FLOW)/reports/7_3_flavour_after_eco.txt $(LP_OPENROAD) $(FLOW_LIB_DIR)/flavour_stage.tcl)
+	@tail -1 $(LP_FLOW)/reports/7_3_flavour_after_eco.txt
+	$(call lp_stage,7_3_slice_report,env SLICE_DB=$(LP_FLOW)/eco/7_3_eco_sped.odb \
 	  SLICE_REPORT=$(LP_FLOW)/reports/7_3_slice_report.txt $(LP_OPENROAD) $(FLOW_LIB_DIR)/slice_report.tcl)
 	@tail -1 $(LP_FLOW)/reports/7_3_slice_report.txt
-	cp $(LP_FLOW)/eco/7_3_eco.odb $@
+	cp $(LP_FLOW)/eco/7_3_eco_sped.odb $@
 
 # Fill, final database, netlist, parasitics, GDS and picture
 $(LP_FLOW)/final.digest: $(LP_FLOW)/7_3_eco.odb FORCE

@@ -24,3 +24,9 @@ set flavour_hold_target 6
 # captured early.
 set flavour_speed_order {R L SL}
 set flavour_speed_passes 30
+
+# After the ECO stage the setup step runs again alone: its slew repair of
+# the slower cells took the first complete 1.2 layout from +30.1 to
+# +13.4 ps at SS (run lp-dev-4). There a cell with under 15 ps of hold slack
+# at FF keeps its flavour, since hold repair is over by then.
+set flavour_speed_hold_guard 15

@@ -4,6 +4,9 @@
 # block's functions go to the slower, lower-power flavour where setup and
 # hold keep their targets (flavour_swap.tcl). No cell moves and no wire
 # changes; the ECO stage then mends hold, slew and capacitance.
+# With FLAVOUR_SWAP=0 the stage makes the setup step alone, with the
+# block's hold guard: after the ECO stage, whose slew repair on the slower
+# cells may take setup back under the target.
 # Environment: the flow's, and FLAVOUR_IN, FLAVOUR_SPEF (extracted
 # parasitics of FLAVOUR_IN; empty for placement estimates in a trial),
 # FLAVOUR_OUT and FLAVOUR_REPORT.
@@ -51,10 +54,12 @@ proc flavour_counts {block} {
 
 set counts_before [flavour_counts $block]
 set before [eco::figures $eco_setup_corner $eco_hold_corner]
+set swap_rounds [expr {[info exists ::env(FLAVOUR_SWAP)] && $::env(FLAVOUR_SWAP) eq "0" ? {} : $flavour_thresholds}]
+set hold_guard [expr {[llength $swap_rounds] == 0 ? $flavour_speed_hold_guard : ""}]
 set sped [flavour::speed_up $block $flavour_functions $flavour_speed_order $eco_setup_corner \
-  $flavour_setup_target $flavour_speed_passes]
+  $flavour_setup_target $flavour_speed_passes $hold_guard]
 set after_speed [eco::figures $eco_setup_corner $eco_hold_corner]
-set result [flavour::swap $block $flavour_functions $flavour_from $flavour_to $flavour_thresholds \
+set result [flavour::swap $block $flavour_functions $flavour_from $flavour_to $swap_rounds \
   $eco_setup_corner $flavour_setup_target $eco_hold_corner $flavour_hold_target [dict keys $sped]]
 set after [eco::figures $eco_setup_corner $eco_hold_corner]
 set counts_after [flavour_counts $block]
@@ -67,7 +72,10 @@ lappend lines "parasitics: $parasitics"
 lappend lines "cells of functions {$flavour_functions} from flavour $flavour_from to $flavour_to"
 lappend lines "targets: setup at least $flavour_setup_target ps at $eco_setup_corner, hold at least $flavour_hold_target ps at $eco_hold_corner"
 lappend lines [eco::format_figures before $before]
-lappend lines "speed-up: [dict size $sped] cells on the worst paths a flavour faster ([join $flavour_speed_order { to }])"
+lappend lines "speed-up: [dict size $sped] cells on the worst paths a flavour faster ([join $flavour_speed_order { to }])[expr {$hold_guard ne {} ? ", cells under $hold_guard ps of hold slack left" : {}}]"
+if {[llength $swap_rounds] == 0} {
+  lappend lines "swap: not run (FLAVOUR_SWAP=0)"
+}
 lappend lines [eco::format_figures sped $after_speed]
 lappend lines [eco::format_figures after $after]
 lappend lines "candidates: [dict get $result candidates], swapped: [dict size [dict get $result swapped]], taken back: [dict get $result reverted]"
@@ -82,8 +90,13 @@ foreach key [lsort [dict keys [dict merge $counts_before $counts_after]]] {
   lappend lines [format "  %-16s %8d %8d" $key $old $new]
 }
 set failures {}
+# The stage fails when it leaves setup or hold worse than it found them
+# and under the target
+if {[dict get $after setup_ps] < min($flavour_setup_target, [dict get $before setup_ps])} {
+  lappend failures "setup [dict get $after setup_ps] ps under the target and under what the stage found"
+}
 if {[dict get $after setup_ps] < $flavour_setup_target} {
-  lappend failures "setup [dict get $after setup_ps] ps under the target"
+  lappend lines "note: setup [dict get $after setup_ps] ps is under the target of $flavour_setup_target ps"
 }
 if {[dict get $after hold_ps] < [expr {min($flavour_hold_target, [dict get $before hold_ps])}]} {
   lappend failures "hold [dict get $after hold_ps] ps under the target and under the ECO's"

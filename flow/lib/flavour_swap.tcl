@@ -122,26 +122,36 @@ proc flavour::cells_on_worst_path {corner min_max names} {
 
 # Setup first: while the worst setup slack lies below the target, the cells
 # of the block's functions on the worst path take the next faster flavour
-# (the list runs from slow to fast), one step a pass. Returns the number of
-# cells changed and a dict of their old masters.
-proc flavour::speed_up {block functions flavours setup_corner setup_target passes} {
+# (the list runs from slow to fast), one step a pass; with a hold guard, a
+# cell with less hold slack than the guard is left. Returns a dict of the
+# changed cells' old masters.
+proc flavour::speed_up {block functions flavours setup_corner setup_target passes {hold_guard_ps ""}} {
   set changed [dict create]
   for {set pass 1} {$pass <= $passes} {incr pass} {
     if {[flavour::worst_ps $setup_corner max] >= $setup_target} {
       break
     }
-    set worst [flavour::worst_path $setup_corner max]
-    set steps 0
-    set seen [dict create]
-    foreach point [get_property $worst points] {
+    # The path's names first: a change of master frees the timer's path
+    set names {}
+    foreach point [get_property [flavour::worst_path $setup_corner max] points] {
       set name [flavour::db_name [get_full_name [[get_property $point pin] instance]]]
-      if {[dict exists $seen $name]} {
-        continue
+      if {$name ni $names} {
+        lappend names $name
       }
-      dict set seen $name 1
+    }
+    set steps 0
+    foreach name $names {
       set inst [$block findInst $name]
       if {$inst eq "NULL" || [cell_function $inst] ni $functions} {
         continue
+      }
+      # A cell whose own hold slack is thin keeps its flavour: a faster
+      # cell takes hold slack from every path through it
+      if {$hold_guard_ps ne ""} {
+        set hold_slack [flavour::cell_slack [flavour::instance $name] min]
+        if {$hold_slack ne "" && $hold_slack < $hold_guard_ps} {
+          continue
+        }
       }
       set master [[$inst getMaster] getName]
       if {![regexp {_([A-Z]+)$} $master -> flavour]} {
