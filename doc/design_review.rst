@@ -195,25 +195,25 @@ names the commit and run of every figure.
      - high
      - The 1.2 configuration sets its ``[power]`` window to the streaming part of the workload run (1,197 to 2,152 ns, 955 cycles in and out), and 1.1 is measured under it first: 34.24 mW.
      - the 1.2 configuration's ``power`` check on the release-1.1 final database, then on 1.2
-     - LP1_STATE
+     - done: 1.1 reads 34.24 mW under the window, 1.2 (lp-dev-5) 28.46 mW, goal passed; the window also raises the power at which ``ir`` judges the drop (1.1 2.82%, 1.2 2.80%, pending)
    * - L2
      - The levers' low ends add up to about 8%, and an ECO of sizing and hold buffers reaches 2 to 6%.
      - high
      - A fresh implementation; the clock lever sized from a breakdown of 1.1's power by function, clock part and level before the first run (power plan, Breakdown of release 1.1).
      - the breakdown (``flow/power/power_breakdown.py``), then the idle-power report of the first routed 1.2 layout
-     - LP2_STATE
+     - done: breakdown of 1.1 (power plan); lp-dev-5 draws 28.20 mW at full load, -17.0%
    * - L3
      - Root clock gates placed by their sinks repeat run first-pass-3 (gates 70 to 110 um from the ``clk`` pin, mean arrival 362 to 404 ps, skew 173 ps), and the trunk ahead of them switches while they are closed.
      - high
      - The root gates stay at the pin (release 1.0's placement of them); the tree changes below them: leaf buffers sized by arrival, balancing by sink group.
      - the clock skew report after the tree repair and on the routed 1.2 layout; the idle row's clock column at most 1.553 mW
-     - LP3_STATE
+     - partly: root gates at the pin; idle clock column 1.553 to 1.037 mW, mean insertion 279.3 ps; skew 65.2 ps at SS on the routed layout, over the plan's 60 ps
    * - L4
      - Moving the macros' clock to the registers' arrival undoes the hold fix of the register-to-macro paths; the worst FF hold of 1.1, +6.0 ps into ``u_bank2/u_macro``, would read about -11 ps.
      - medium
      - The macros' clock twins keep release 1.0's BUFx16f SLVT master one level above the leaf; the hold lever is left out, since the 759 hold cells of 1.1 draw 0.12 mW at full load.
      - FF hold at least +5 ps in both modes at sign-off; hold cells by function in the cell-count reports of 1.1 and 1.2
-     - LP4_STATE
+     - partly: macros 243.4 ps mean arrival at SS (1.1 247.6 ps); hold cells 759 to 635; the worst FF hold is +2.5 ps on input-port paths into ``u_input``, under +5 ps
    * - L5
      - A goal on a figure that sign-off does not produce (the own report's 30.56 mW) stops the ``goals`` check, and the configuration could never pass.
      - medium

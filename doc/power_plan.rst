@@ -248,3 +248,33 @@ Sum
 
 - Low ends: clock network 3.7 mW and flavours 0.85 mW, 4.55 mW (13.4%)
   against the 3.40 mW (10%) needed.
+
+Measured
+--------
+
+Development build ``lp-dev-5`` (commit e344882; runs/lp-dev.rst), the
+project's idle-power report and power breakdown on its final database, the
+same workloads as 1.1's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lever
+     - estimate
+     - measured, full load
+   * - clock network (leaf buffers, upper tree, gates)
+     - -3.7 to -4.7 mW
+     - -4.82 mW (leaf buffers 8.33 to 4.06 mW, upper tree 2.61 to 2.06 mW)
+   * - flavours (registers, logic, repair, port cells)
+     - -0.85 mW
+     - -0.91 mW (registers -0.52, logic -0.36, repair and port -0.02)
+   * - hold cells
+     - at most -0.1 mW
+     - -0.03 mW (759 to 635 cells)
+   * - total, standard cells
+     - -4.55 mW at the low ends
+     - 33.956 to 28.196 mW, -5.76 mW (-17.0%)
+
+- Idle: 2.783 to 2.185 mW; the idle clock column 1.553 to 1.037 mW;
+  idle 7.75% and parked 7.85% of full load.
+- Sign-off's measure over the full-load window: in the README, Release 1.2.

@@ -9,7 +9,7 @@ LP_FLOW := $(LP_OUT)/flow
 LP_BLOCK := flow/block_lp
 LP_SETUP := $(LP_BLOCK)/setup.tcl
 # The release's block files source release 1.0's, so both are stage inputs
-LP_STAGE_VARS = FLOW_OUT=$(LP_FLOW) FLOW_BLOCK=$(LP_BLOCK) FLOW_SETUP=$(LP_SETUP) \
+LP_STAGE_VARS = FLOW_OUT=$(LP_FLOW) FLOW_BLOCK=$(LP_BLOCK) FLOW_SETUP=$(LP_SETUP) FLOW_THREADS=$(FLOW_THREADS) \
   RTL_FILE_LIST=$(ECO1_FILE_LIST) \
   OPENROAD_COMMON="$(FLOW_LIB_DIR)/flow.tcl $(FLOW_LIB_DIR)/reports.tcl $(LP_SETUP) $(FLOW_BLOCK)/setup.tcl" \
   BLOCK_FLOORPLAN="$(LP_BLOCK)/floorplan.tcl $(FLOW_BLOCK)/floorplan.tcl" \

@@ -1,5 +1,39 @@
 # Changelog
 
+## 1.2 (in development)
+
+The 1.1 function implemented afresh for lower standard-cell power at full
+load, a drop-in for the 1.1 block (power plan of release 1.2,
+doc/power_plan.rst; README, Release 1.2). Development build `lp-dev-5`
+(commit e344882, runs/lp-dev.rst); the release run is open.
+
+- Power plan: the breakdown of 1.1's power by function, clock-network part,
+  level and unit (`flow/power/power_breakdown.tcl`, `.py`, and its
+  self-test), the levers with their estimates and costs.
+- Flow of 1.2 (`flow/lp.mk`, `flow/block_lp/`): release 1.0's synthesis
+  settings, floorplan and tree, then leaf buffers sized by arrival from
+  BUFx4f LVT up and leaf balancing by sink group
+  (`flow/lib/cts_repair_low_power.tcl`, `clock_balance_sinks.tcl`), the
+  macros' clock twins kept on BUFx16f SLVT (`cts_low_power.tcl`); a
+  flavour stage ahead of the ECO (setup to +30 ps by faster flavours on the
+  worst paths, then LVT to RVT by slack) and its setup step again after the
+  ECO (`flavour_stage.tcl`, `flavour_swap.tcl`); the ECO retried after the
+  nets of pins without an access point lose their wires (`access_nets.tcl`).
+- Sign-off configuration `signoff/ocmulgee_sdfec_lp.toml`: the same locked
+  limits, the 1.1 design file, `[frozen]` ports, pins, pin order and outline
+  against 1.1's final database, a `[power]` window over the 955 cycles in
+  which input and output both stream, and a goal on standard-cell power in
+  that window of at most 30.81 mW (90% of 1.1's 34.24 mW). CI runs its lock
+  and design.
+- The idle-power report takes bounds on full-load standard-cell power and
+  on the idle clock column (30.56 mW and 1.553 mW for 1.2), and names its
+  database relative to the project's root; 1.1's report was rewritten so.
+- The cell-count report classifies cells by function from the database
+  and runs on 1.0, 1.1 and 1.2.
+- GDS and netlists are no longer committed (`handoff/`, `handoff-1.1/`);
+  each release's GDS digests are kept in `gds.sha256` and checked by
+  `make handoff-gds-check`; `make handoff` writes the SPEF too.
+
 ## 1.1
 
 Signed off by run `release-1.1` (README, Release 1.1). Status bit 7 becomes `parked_input`: sticky in the core domain, set by a

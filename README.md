@@ -11,6 +11,14 @@ Release 1.1 adds status bit 7, `parked_input`, as an ECO on the routed 1.0
 database and is signed off: SIGNOFF PASS under its own configuration
 (Release 1.1 below, run `release-1.1`).
 
+Release 1.2, the 1.1 function implemented afresh for lower power, is in
+development: its development build `lp-dev-5` (commit e344882) draws
+28.20 mW of standard-cell power at full load against 1.1's 33.96 mW
+(-17.0%), and sign-off's power goal passes (28.46 mW against 30.81 mW over
+the full-load window), but its sign-off run ends SIGNOFF FAIL in `clocks`
+(clock slew on 7 register clock pins) and `ir` (the full-load window), and
+its release run is open (Release 1.2 below).
+
 The design is **signed off and released as version 1.0** (commit 2cf326a),
 with the hand-off views written in a fixed order since **release 1.0.1**
 (Release 1.0.1 below). From a clean clone of commit 2cf326a with an empty
@@ -59,10 +67,9 @@ handoff/README.rst and the hand-off notes, doc/handoff.rst):
 
 | file | view |
 |---|---|
-| `ocmulgee_sdfec.gds.gz` | the layout, written without dates, gzip without name or date; SHA-256 of the compressed file 1c6230dc67bf69caedb59e17a69eb2c254e5552926ae0daf5eb2dacc090b685d, of the GDS 3818774ee2ad81ce15ef0da1fca665328e3f6957bc3d2515c80ca03c742acc30 |
+| `gds.sha256` | the SHA-256 of the layout that `make handoff` builds (not committed: GDS, netlist and SPEF are built, never committed): of the compressed view 1c6230dc67bf69caedb59e17a69eb2c254e5552926ae0daf5eb2dacc090b685d, of the GDS 3818774ee2ad81ce15ef0da1fca665328e3f6957bc3d2515c80ca03c742acc30, run release-1.0.1; `make handoff-gds-check` compares |
 | `ocmulgee_sdfec.lef` | abstract LEF: outline, 285 signal pins, M8 and M9 supply straps as pins, obstructions on M1 to M7 |
 | `ocmulgee_sdfec_ss.lib`, `ocmulgee_sdfec_ff.lib` | timing models at SS and FF, each written in a session with that corner alone, from constraints without a driving cell on the clock ports |
-| `ocmulgee_sdfec.v.gz` | final netlist |
 | `ocmulgee_sdfec_func.sdc`, `ocmulgee_sdfec_shift.sdc` | constraints at the ports by mode |
 | `idle_power.txt`, `slice_placement.txt` | the idle-power and slice-placement reports (from closure-3; the release run's are equal but for the idle report's checksum line of the parasitics file, which carries its date) |
 
@@ -158,7 +165,8 @@ de50d3f, 1.0 built from an empty folder), advanced to the 1.1 commits; the
    `release-1.1_release_and_record_summary.txt`).
 
 The 1.1 hand-off views are in `handoff-1.1/` (GDS SHA-256 of the compressed
-file 1d30e671745afa117b041bef94f2622df01c22a288144651feeaa9ce9b1c8c0a); the
+file 1d30e671745afa117b041bef94f2622df01c22a288144651feeaa9ce9b1c8c0a, in
+`handoff-1.1/gds.sha256`; GDS and netlist are built, not committed); the
 1.0 views stay in `handoff/` and the 1.0 configuration still compares them.
 The run record, with the trials before it, is `runs/release-1.1.rst`, and
 its excerpts are in `runs/release-1.1/`.
@@ -183,6 +191,88 @@ its excerpts are in `runs/release-1.1/`.
 | ECO goals | cells added at most 57, removed at most 4, moved 0, nets rerouted at most 150 | | 30, 2, 0, 118 | met |
 | power at full load | (figure) | 47.35 mW | 47.36 mW | |
 | placed cells | (estimate) | 60,796 | 60,824 | |
+
+## Release 1.2 (in development)
+
+Release 1.2 is the 1.1 function (the 1.0 RTL with the `parked_input`
+patch, the 1.1 bench and vectors) implemented afresh for lower
+standard-cell power at full load, and a drop-in for the 1.1 block: the
+same outline, ports, pin shapes and pin order (sign-off's `frozen` against
+1.1's final database passes; the abstract LEF is byte for byte 1.1's),
+macro places, power grid, feed points and slice sites. The power plan
+(doc/power_plan.rst) holds 1.1's power breakdown, the levers with their
+estimates and costs, and the measured savings.
+
+`make lp-signoff` builds 1.2 from a checkout: the synthesis of the 1.1 RTL
+and the flow with the plan's changes (`flow/lp.mk`, `flow/block_lp/`: leaf
+buffers sized by arrival, balancing by sink group, a flavour stage around
+the ECO), the flush test on the 1.2 netlist and on a broken chain, the own
+reports with the power bounds, the views (`handoff-1.2/`), then `signoff
+run signoff/ocmulgee_sdfec_lp.toml`. Its `frozen` check needs 1.1's final
+database, which it builds too.
+
+Development build `lp-dev-5` (commit e344882, in `build/lp` from the
+stages that changed; runs/lp-dev.rst, excerpts in `runs/lp-dev/`):
+`signoff run signoff/ocmulgee_sdfec_lp.toml` ended SIGNOFF FAIL with 27
+checks passed; `clocks` and `ir` failed, `rebuilt` and `record` could not
+run (the views were copied into `handoff-1.2/` while it ran, and
+`ocmulgee_sdfec_lp` has no record row yet). `--only rebuilt` then passed 5
+of 5. The three misses stand in `signoff/pending` with their figures.
+
+![Routed layout, development build lp-dev-5](runs/lp-dev/lp-dev-5_final_routed.png)
+
+| target | requirement | 1.1 (release-1.1) | 1.2 (lp-dev-5) | state |
+|---|---|---|---|---|
+| standard-cell power, full load (idle-power report) | at most 30.56 mW (90% of 1.1) | 33.956 mW | 28.196 mW (-17.0%) | met |
+| standard-cell power over sign-off's full-load window | at most 30.81 mW (goal) | 34.237 mW | 28.461 mW | met |
+| idle power, idle clock column | at most 2.783 and 1.553 mW | 2.783, 1.553 mW | 2.185, 1.037 mW | met |
+| idle and parked power | at most 15% of full load | 8.20%, 8.34% | 7.75%, 7.85% | met |
+| setup, `func`, SS | at least +20 ps | +64.9 ps | +30.6 ps | met |
+| hold, `func` and `shift`, FF (SS) | at least +5 ps | +6.0 ps (+19.9 ps) | +2.5 ps (+27.9 ps), `in_data[93]` into `u_input/word_data[93]_reg` | missed at FF |
+| setup, `shift`, SS | slack >= 0 | +616.5 ps | +612.1 ps | met |
+| port registers | within 50 ps of the mean arrival | 21.0 ps | 24.1 ps | met |
+| clock skew, `clk` registers (own report) | at most 60 ps at SS | 51.7 ps | 65.2 ps (sign-off's figure 61.7 ps) | missed |
+| mean insertion, `clk` registers | under 300 ps at SS | 286.0 ps | 279.3 ps | met |
+| clock slew at the registers | at most 60 ps (sign-off `clocks`) | pass | 116.3 ps at TT on 7 pins | missed (pending) |
+| static IR drop | at most 2% a rail | 1.50%, 1.57% (whole run) | 2.68% VDD, 2.80% VSS over the full-load window; 1.1 there 2.69%, 2.82% | missed (pending) |
+| SLVT share | at most 25% of cells | 1.03% | 0.21% | met |
+| latency, throughput | 1,093 cycles, 16 bits a cycle | yes | yes (1.1 bench) | met |
+| slice registers | within two rows after placement and the ECO | 0 um | 0 um | met |
+| die, pins | 28,115 um2, 1.1's pins and order | | equal (`frozen` 4 of 4; LEF byte-equal) | met |
+| scan flush | passes; fails on a broken chain | yes | yes, 8 chains, 8,029 flops | met |
+| clock tree | | 1,038 cells, 538 BUFx16f SLVT leaves, 4 to 10 stages | 860 cells, leaves mostly BUFx4f LVT, 4 to 9 stages, 236 balancing buffers | |
+| hold cells | | 759 | 635 | |
+| placed cells | (estimate) | 60,824 | 60,553 | |
+
+Open in release 1.2:
+
+- The release run: a clean clone with an empty build folder that builds
+  and signs off 1.0, 1.1 and 1.2. Done so far: 1.0 from an empty folder in
+  a clean clone of commit 22c895f (run `release-1.2-a`), `make signoff`
+  SIGNOFF PASS with 30 checks, `record` 18 of 18, and its GDS equal to run
+  release-1.0.1's (`make handoff-gds-check`). 1.1 and 1.2 were not built
+  there: the memory of the machine holds one detailed routing at a time.
+- Clock slew: 7 register clock pins reach 116.3 ps at TT against 60 ps.
+  The leaf buffers are sized by arrival at placement; one leaf's routed
+  load needs a larger size. The fix is a slew term after routing (the
+  flavour stage can make a leaf faster without moving it).
+- Hold at FF is +2.5 ps on the input ports' paths into `u_input` (the ECO
+  repairs to +6 ps on the flow's constraints, which leave the ports'
+  reference latency as the tree gives it).
+- Skew among the `clk` registers is 65.2 ps at SS on extracted parasitics
+  (44.5 ps at placement): the row tree's leaves on the west side come early
+  (255 ps) and the free-running and bank leaves in the north-east late
+  (320 ps).
+- Static drop over the full-load window: the window that makes the power
+  goal a full-load figure also sets the power at which `ir` judges the
+  drop; 1.1 reads 2.82% there too. This is listed pending; the grid is
+  1.0's.
+- Findings: the GDS SHA-256 of 1.2 is the development build's
+  (`handoff-1.2/gds.sha256`); DRC windows: sign-off reads 60 of the die's
+  300 windows a draw, the draw favours windows with many cells, and 67
+  seeds on 1.1 read 250 of them; reading all 300 on 1.2 is estimated at 13
+  to 18 hours of draws and was not run (runs/drc_windows.py lists the
+  windows of a set of draws and fails while one is unread).
 
 ## Targets and results
 
@@ -405,11 +495,9 @@ Open in release 1.1:
   `clknet_leaf_48_clk_regs`) were routed again whole, and the router moved
   the pin access of 28 other clock nets by fractions of a micron (listed in
   the ECO report). Skew and insertion are unchanged to 0.1 ps at SS.
-- The cell-count report is not run on 1.1: it classifies cells by the names
-  that the 1.0 flow gives, and the ECO's copied cells are named `eco1_*`.
-  The frozen check counts them (30 added, 2 removed).
-- `handoff-1.1/idle_power.txt` names the run's database by its absolute
-  path in the build machine's folder.
+- Closed since: the cell-count report now classifies cells by function
+  and runs on 1.1 (60,824 placed cells), and `handoff-1.1/idle_power.txt`
+  names its database relative to the project's root.
 - The 1.1 layout was built once, in the release clone (run `release-1.1`);
   a second build in an empty folder, which would show that 1.1's views
   repeat byte for byte as 1.0's do, was not run.
