@@ -27,6 +27,15 @@ lp-synth lp-place lp-tree lp-cts lp-route: lp-%: eco1-sources
 LP_ENV = $(FLOW_ENV) FLOW_OUT=$(LP_FLOW) FLOW_LIB=$(LP_FLOW)/lib FLOW_BLOCK=$(LP_BLOCK) FLOW_SETUP=$(LP_SETUP) \
   RTL_FILE_LIST=$(ECO1_FILE_LIST)
 LP_OPENROAD = env $(LP_ENV) openroad -threads $(FLOW_THREADS) -no_init -exit
+# The flavour and ECO stages time the stream inputs' hold with 10 ps more
+# margin (the file says why)
+LP_ECO_SDC := $(FLOW_CONSTRAINTS)/ocmulgee_sdfec_eco_lp.sdc
+LP_ECO_ENV = $(LP_ENV) FLOW_SDC=$(LP_ECO_SDC)
+LP_ECO_OPENROAD = env $(LP_ECO_ENV) openroad -threads $(FLOW_THREADS) -no_init -exit
+# The second ECO round adds the margin on the scan inputs of clk (the file
+# says why)
+LP_ECO2_SDC := $(FLOW_CONSTRAINTS)/ocmulgee_sdfec_eco2_lp.sdc
+LP_ECO2_ENV = $(LP_ENV) FLOW_SDC=$(LP_ECO2_SDC)
 # Tries of the ECO stage, each after the nets of the pins that the router
 # found no access point for lost their wires
 LP_ECO_TRIES := 4
@@ -35,6 +44,7 @@ LP_ACCESS_PINS := $(LP_BLOCK)/access_pins.txt
 LP_BLOCK_FILES = $(LP_BLOCK)/setup.tcl $(FLOW_BLOCK)/setup.tcl $(LP_BLOCK)/floorplan.tcl $(FLOW_BLOCK)/floorplan.tcl \
   $(LP_BLOCK)/clock.tcl $(FLOW_BLOCK)/clock.tcl $(LP_BLOCK)/eco.tcl $(FLOW_BLOCK)/eco.tcl $(LP_BLOCK)/power.tcl
 LP_FLAVOUR_FILES = $(FLOW_LIB_DIR)/flavour_stage.tcl $(FLOW_LIB_DIR)/flavour_swap.tcl $(FLOW_LIB_DIR)/access_nets.tcl \
+  $(FLOW_LIB_DIR)/clock_trim.tcl $(FLOW_LIB_DIR)/clock_leaf_split.tcl $(FLOW_LIB_DIR)/clock_balance.tcl $(LP_ECO_SDC) \
   flow/reports/report_common.tcl flow/reports/cell_function.tcl
 LP_COMMON = $(FLOW_LIB_DIR)/flow.tcl $(FLOW_LIB_DIR)/reports.tcl $(FLOW_LIB_DIR)/post_cts_timing.tcl \
   $(FLOW_LIB_DIR)/place_settings.tcl $(FLOW_SDC_FILES) $(LP_BLOCK_FILES)
@@ -53,6 +63,36 @@ endef
 # these rules of the release's own last stages stay out of it
 ifneq ($(FLOW_OUT),$(LP_FLOW))
 
+# The ECO stage's repair, retried: the ECO's router may find no access point
+# for an untouched pin (DRT-1231); the pins so far lose their nets' wires on
+# the input database (access_nets.tcl) and the ECO runs again, at most
+# $(LP_ECO_TRIES) times. The pins listed in the block's file start the list.
+# $(1): input database, $(2): ECO folder (with eco_before.spef), $(3): stage
+# prefix, $(4): the ECO's environment; writes $(2)/$(3)_eco.odb
+define lp_eco_tries
+	@rm -f $(LP_FLOW)/reports/$(3)_access_nets.txt; pins="$$(sed -e 's/#.*//' $(LP_ACCESS_PINS))"; \
+	if [ -n "$$(echo $$pins)" ]; then \
+	  env $(LP_ENV) ACCESS_IN=$(1) ACCESS_OUT=$(2)/$(3)_eco_in.odb \
+	    ACCESS_PINS="$$pins" ACCESS_REPORT=$(LP_FLOW)/reports/$(3)_access_nets.txt \
+	    openroad -threads $(FLOW_THREADS) -no_init -exit $(FLOW_LIB_DIR)/access_nets.tcl \
+	    > $(LP_FLOW)/logs/$(3)_access_nets_0.log 2>&1 || { tail -20 $(LP_FLOW)/logs/$(3)_access_nets_0.log; exit 1; }; \
+	else cp $(1) $(2)/$(3)_eco_in.odb; fi; \
+	for try in $$(seq 1 $(LP_ECO_TRIES)); do \
+	  echo "lp: $(3)_eco, try $$try"; \
+	  if env $(4) ECO_STEP=repair ECO_IN=$(2)/$(3)_eco_in.odb ECO_DIR=$(2) \
+	      ECO_SPEF=$(2)/eco_before.spef ECO_OUT=$(2)/$(3)_eco.odb \
+	      openroad -threads $(FLOW_THREADS) -no_init -exit $(FLOW_LIB_DIR)/eco.tcl > $(LP_FLOW)/logs/$(3)_eco_$$try.log 2>&1; then \
+	    cp $(LP_FLOW)/logs/$(3)_eco_$$try.log $(LP_FLOW)/logs/$(3)_eco.log; exit 0; fi; \
+	  new=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(LP_FLOW)/logs/$(3)_eco_$$try.log); \
+	  if [ -z "$$new" ]; then tail -40 $(LP_FLOW)/logs/$(3)_eco_$$try.log; exit 1; fi; \
+	  pins="$$pins $$new"; echo "lp: no access point for $$new"; \
+	  env $(LP_ENV) ACCESS_IN=$(1) ACCESS_OUT=$(2)/$(3)_eco_in.odb \
+	    ACCESS_PINS="$$pins" ACCESS_REPORT=$(LP_FLOW)/reports/$(3)_access_nets.txt \
+	    openroad -threads $(FLOW_THREADS) -no_init -exit $(FLOW_LIB_DIR)/access_nets.tcl \
+	    > $(LP_FLOW)/logs/$(3)_access_nets_$$try.log 2>&1 || { tail -20 $(LP_FLOW)/logs/$(3)_access_nets_$$try.log; exit 1; }; \
+	done; echo "lp: $(3)_eco failed $(LP_ECO_TRIES) times"; exit 1
+endef
+
 # Extraction of the routed database, then the flavour stage on it (setup
 # to its target by faster flavours on the worst paths, then the swap to the
 # slower flavour by slack), then the flow's ECO stage on the flavour stage's
@@ -68,52 +108,54 @@ $(LP_FLOW)/7_3_eco.odb: $(LP_FLOW)/7_3_eco.digest
 	  ECO_SPEF=$(LP_FLOW)/eco/eco_before.spef $(LP_OPENROAD) $(FLOW_LIB_DIR)/eco.tcl)
 	$(call lp_stage,7_3_flavour,env FLAVOUR_IN=$(LP_FLOW)/7_route.odb FLAVOUR_SPEF=$(LP_FLOW)/eco/eco_before.spef \
 	  FLAVOUR_OUT=$(LP_FLOW)/eco/7_3_flavour.odb FLAVOUR_REPORT=$(LP_FLOW)/reports/7_3_flavour.txt \
-	  $(LP_OPENROAD) $(FLOW_LIB_DIR)/flavour_stage.tcl)
+	  $(LP_ECO_OPENROAD) $(FLOW_LIB_DIR)/flavour_stage.tcl)
 	@tail -1 $(LP_FLOW)/reports/7_3_flavour.txt
-	@# The ECO's router may find no access point for an untouched pin
-	@# (DRT-1231): the pins so far lose their nets' wires on the flavour
-	@# stage's database (access_nets.tcl) and the ECO runs again, at most
-	@# $(LP_ECO_TRIES) times
-	@# The pins listed in the block's file start the list
-	@rm -f $(LP_FLOW)/reports/7_3_access_nets.txt; pins="$$(sed -e 's/#.*//' $(LP_ACCESS_PINS))"; \
-	if [ -n "$$(echo $$pins)" ]; then \
-	  env $(LP_ENV) ACCESS_IN=$(LP_FLOW)/eco/7_3_flavour.odb ACCESS_OUT=$(LP_FLOW)/eco/7_3_eco_in.odb \
-	    ACCESS_PINS="$$pins" ACCESS_REPORT=$(LP_FLOW)/reports/7_3_access_nets.txt \
-	    openroad -threads $(FLOW_THREADS) -no_init -exit $(FLOW_LIB_DIR)/access_nets.tcl \
-	    > $(LP_FLOW)/logs/7_3_access_nets_0.log 2>&1 || { tail -20 $(LP_FLOW)/logs/7_3_access_nets_0.log; exit 1; }; \
-	else cp $(LP_FLOW)/eco/7_3_flavour.odb $(LP_FLOW)/eco/7_3_eco_in.odb; fi; \
-	for try in $$(seq 1 $(LP_ECO_TRIES)); do \
-	  echo "lp: 7_3_eco, try $$try"; \
-	  if env $(LP_ENV) ECO_STEP=repair ECO_IN=$(LP_FLOW)/eco/7_3_eco_in.odb ECO_DIR=$(LP_FLOW)/eco \
-	      ECO_SPEF=$(LP_FLOW)/eco/eco_before.spef ECO_OUT=$(LP_FLOW)/eco/7_3_eco.odb \
-	      openroad -threads $(FLOW_THREADS) -no_init -exit $(FLOW_LIB_DIR)/eco.tcl > $(LP_FLOW)/logs/7_3_eco_$$try.log 2>&1; then \
-	    cp $(LP_FLOW)/logs/7_3_eco_$$try.log $(LP_FLOW)/logs/7_3_eco.log; exit 0; fi; \
-	  new=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(LP_FLOW)/logs/7_3_eco_$$try.log); \
-	  if [ -z "$$new" ]; then tail -40 $(LP_FLOW)/logs/7_3_eco_$$try.log; exit 1; fi; \
-	  pins="$$pins $$new"; echo "lp: no access point for $$new"; \
-	  env $(LP_ENV) ACCESS_IN=$(LP_FLOW)/eco/7_3_flavour.odb ACCESS_OUT=$(LP_FLOW)/eco/7_3_eco_in.odb \
-	    ACCESS_PINS="$$pins" ACCESS_REPORT=$(LP_FLOW)/reports/7_3_access_nets.txt \
-	    openroad -threads $(FLOW_THREADS) -no_init -exit $(FLOW_LIB_DIR)/access_nets.tcl \
-	    > $(LP_FLOW)/logs/7_3_access_nets_$$try.log 2>&1 || { tail -20 $(LP_FLOW)/logs/7_3_access_nets_$$try.log; exit 1; }; \
-	done; echo "lp: 7_3_eco failed $(LP_ECO_TRIES) times"; exit 1
+	$(call lp_eco_tries,$(LP_FLOW)/eco/7_3_flavour.odb,$(LP_FLOW)/eco,7_3,$(LP_ECO_ENV))
 	@cat $(LP_FLOW)/eco/eco_report.txt
 	$(call lp_stage,7_3_flavour_after_eco,env FLAVOUR_SWAP=0 FLAVOUR_IN=$(LP_FLOW)/eco/7_3_eco.odb \
 	  FLAVOUR_SPEF=$(LP_FLOW)/eco/eco_after.spef FLAVOUR_OUT=$(LP_FLOW)/eco/7_3_eco_sped.odb \
-	  FLAVOUR_REPORT=$(LP_FLOW)/reports/7_3_flavour_after_eco.txt $(LP_OPENROAD) $(FLOW_LIB_DIR)/flavour_stage.tcl)
+	  FLAVOUR_REPORT=$(LP_FLOW)/reports/7_3_flavour_after_eco.txt $(LP_ECO_OPENROAD) $(FLOW_LIB_DIR)/flavour_stage.tcl)
 	@tail -1 $(LP_FLOW)/reports/7_3_flavour_after_eco.txt
 	$(call lp_stage,7_3_slice_report,env SLICE_DB=$(LP_FLOW)/eco/7_3_eco_sped.odb \
 	  SLICE_REPORT=$(LP_FLOW)/reports/7_3_slice_report.txt $(LP_OPENROAD) $(FLOW_LIB_DIR)/slice_report.tcl)
 	@tail -1 $(LP_FLOW)/reports/7_3_slice_report.txt
 	cp $(LP_FLOW)/eco/7_3_eco_sped.odb $@
 
+# Second round of the ECO stage, on the first round's database: hold
+# repair and the setup step again. The first round's clock leaf split routes
+# the feed net of the split leaf again after its hold repair, which moves
+# the arrival of that net's other leaves: in run lp-dev-6 a shift path from
+# u_bank3/wd_q[61]_reg (clknet_leaf_31_bank_clk, on the feed net) read
+# +1.0 ps of hold at FF on extracted parasitics, against the specification's
+# +5 ps. Its constraints add the margin on the scan inputs of clk.
+$(LP_FLOW)/7_4_eco.digest: $(LP_FLOW)/7_3_eco.odb FORCE
+	$(call write_digest,$(LP_FLOW)/7_3_eco.odb $(FLOW_LIB_DIR)/eco.tcl $(FLOW_LIB_DIR)/eco_procedures.tcl \
+	  $(LP_FLAVOUR_FILES) $(LP_ECO2_SDC) $(LP_ACCESS_PINS) $(FLOW_LIB_DIR)/slice_report.tcl $(LP_COMMON),FLOW_THREADS)
+
+$(LP_FLOW)/7_4_eco.odb: $(LP_FLOW)/7_4_eco.digest
+	@mkdir -p $(LP_FLOW)/eco2
+	$(call lp_stage,7_4_eco_extract,env ECO_STEP=extract ECO_IN=$(LP_FLOW)/7_3_eco.odb ECO_DIR=$(LP_FLOW)/eco2 \
+	  ECO_SPEF=$(LP_FLOW)/eco2/eco_before.spef $(LP_OPENROAD) $(FLOW_LIB_DIR)/eco.tcl)
+	$(call lp_eco_tries,$(LP_FLOW)/7_3_eco.odb,$(LP_FLOW)/eco2,7_4,$(LP_ECO2_ENV))
+	@cat $(LP_FLOW)/eco2/eco_report.txt
+	$(call lp_stage,7_4_flavour_after_eco,env FLAVOUR_SWAP=0 FLAVOUR_IN=$(LP_FLOW)/eco2/7_4_eco.odb \
+	  FLAVOUR_SPEF=$(LP_FLOW)/eco2/eco_after.spef FLAVOUR_OUT=$(LP_FLOW)/eco2/7_4_eco_sped.odb \
+	  FLAVOUR_REPORT=$(LP_FLOW)/reports/7_4_flavour_after_eco.txt \
+	  env $(LP_ECO2_ENV) openroad -threads $(FLOW_THREADS) -no_init -exit $(FLOW_LIB_DIR)/flavour_stage.tcl)
+	@tail -1 $(LP_FLOW)/reports/7_4_flavour_after_eco.txt
+	$(call lp_stage,7_4_slice_report,env SLICE_DB=$(LP_FLOW)/eco2/7_4_eco_sped.odb \
+	  SLICE_REPORT=$(LP_FLOW)/reports/7_4_slice_report.txt $(LP_OPENROAD) $(FLOW_LIB_DIR)/slice_report.tcl)
+	@tail -1 $(LP_FLOW)/reports/7_4_slice_report.txt
+	cp $(LP_FLOW)/eco2/7_4_eco_sped.odb $@
+
 # Fill, final database, netlist, parasitics, GDS and picture
-$(LP_FLOW)/final.digest: $(LP_FLOW)/7_3_eco.odb FORCE
-	$(call write_digest,$(LP_FLOW)/7_3_eco.odb $(FLOW_LIB_DIR)/final.tcl $(FLOW_LIB_DIR)/gds.sh \
+$(LP_FLOW)/final.digest: $(LP_FLOW)/7_4_eco.odb FORCE
+	$(call write_digest,$(LP_FLOW)/7_4_eco.odb $(FLOW_LIB_DIR)/final.tcl $(FLOW_LIB_DIR)/gds.sh \
 	  $(FLOW_LIB_DIR)/gds_no_timestamps.py $(FLOW_LIB_DIR)/block_value.tcl $(FLOW_LIB_DIR)/final_picture.sh \
 	  $(FLOW_LIB_DIR)/routed_image.py $(LP_COMMON),FLOW_THREADS)
 
 $(LP_FLOW)/final.odb: $(LP_FLOW)/final.digest
-	$(call lp_stage,8_final,$(LP_OPENROAD) $(FLOW_LIB_DIR)/final.tcl)
+	$(call lp_stage,8_final,env FINAL_IN=$(LP_FLOW)/7_4_eco.odb $(LP_OPENROAD) $(FLOW_LIB_DIR)/final.tcl)
 	$(call lp_stage,8_gds,env FLOW_HOME=$(FLOW_HOME) FLOW_LIB=$(LP_FLOW)/lib FLOW_SETUP=$(LP_SETUP) \
 	  $(FLOW_LIB_DIR)/gds.sh $(LP_FLOW))
 	$(call lp_stage,8_picture,env FLOW_HOME=$(FLOW_HOME) $(FLOW_LIB_DIR)/final_picture.sh $(LP_FLOW))

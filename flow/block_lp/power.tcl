@@ -30,3 +30,15 @@ set flavour_speed_passes 30
 # +13.4 ps at SS (run lp-dev-4). There a cell with under 15 ps of hold slack
 # at FF keeps its flavour, since hold repair is over by then.
 set flavour_speed_hold_guard 15
+
+# Clock trim after the swap, ahead of the ECO stage (clock_trim.tcl): the
+# registers of clk spread from 254.9 to 320.1 ps at SS in run lp-dev-5
+# (skew 65.2 ps against the specification's 60 ps; mean 279.3 ps), with the
+# early leaves under the row engine's gate and the late ones in u_ctrl and
+# the banks. On that layout a BUFx4f leaf came 11 ps earlier from LVT to
+# SLVT and 9 ps later from LVT to RVT at SS. Leaves more than 30 ps over the
+# mean go a flavour faster, more than 22 ps under it a flavour slower, for
+# a spread of about 52 ps before the ECO stage's hold buffers. Sinks over
+# the ECO stage's clock slew limit (60 ps at SS, flow/block_lp/eco.tcl) are
+# not counted: the ECO stage gives them a leaf of their own.
+set flavour_clock_trim {clk {R L SL} 22 30 3 60}

@@ -62,6 +62,18 @@ set unrouted_before [eco::unrouted_nets $block]
 # those cells dont_touch instead stopped repair_design (RSZ-3006: no buffer
 # before a dont_touch load). Hold repair runs with them free.
 global_route -start_incremental
+# A block file may rewire clock leaves first (its procedure eco_clock_leaves,
+# which returns the clock nets that it changed and lines for the report):
+# those nets lose their wires and are routed again with the touched nets,
+# and leave the record of held clock wires
+set clock_rewired {}
+set clock_rewired_lines {}
+if {[llength [info procs ::eco_clock_leaves]] > 0} {
+  lassign [eco_clock_leaves $block] clock_rewired clock_rewired_lines
+  foreach name $clock_rewired {
+    dict unset clock_record $name
+  }
+}
 set barred [eco::bar_cells $eco_register_cells]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -repair_tns $eco_repair_tns -skip_pin_swap
@@ -81,7 +93,15 @@ set changes [eco::changed_cells $block $cells_before]
 
 # Wires of the touched nets go, then the global router guides them again
 set touched [eco::changed_nets $block $nets_before $changes]
+set touched [lmap name $touched {expr {$name in $clock_rewired ? [continue] : $name}}]
 set destroyed [eco::destroy_wires $block $touched]
+foreach name $clock_rewired {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
 global_route -end_incremental -congestion_report_file $eco_dir/eco_congestion.rpt
 
 # The global router destroys the wires of the nets that it routes again; a
@@ -134,6 +154,10 @@ foreach kind {added resized moved removed} {
 lappend lines "nets touched: [llength $touched], wires destroyed: $destroyed, nets routed: [llength $to_route]"
 lappend lines "nets unrouted before: [llength $unrouted_before], after: [llength $unrouted_after]"
 lappend lines "clock nets: [dict size $clock_record], wires changed: [llength $clock_moved]"
+if {[llength [info procs ::eco_clock_leaves]] > 0} {
+  lappend lines "clock nets rewired by the block and routed again: [llength $clock_rewired]"
+  lappend lines {*}$clock_rewired_lines
+}
 lappend lines "router markers: $markers, antenna violations: $antennas"
 
 # The stage fails on a setup or hold miss, a router marker, an unrouted net

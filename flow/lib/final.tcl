@@ -3,12 +3,40 @@ source $::env(FLOW_LIB_DIR)/flow.tcl
 source $::env(FLOW_BLOCK)/clock.tcl
 source $::env(FLOW_LIB_DIR)/post_cts_timing.tcl
 
-read_db $out/7_3_eco.odb
+# The ECO stage's database, or another stage's (FINAL_IN) where a release
+# has more stages after it
+read_db [expr {[info exists ::env(FINAL_IN)] && $::env(FINAL_IN) ne "" ? $::env(FINAL_IN) : "$out/7_3_eco.odb"}]
 post_cts_timing
 
 # Fill with the block's filler cells
 filler_placement $fill_cells
+# global_connect leaves the pins of a dont_touch instance alone, and release
+# 1.2's clock leaf split marks its new buffers so (run lp-dev-7 left
+# clock_leaf_split_0 on no supply net): such instances are freed for it and
+# held again
+set held_instances {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held_instances $inst
+  }
+}
 global_connect
+foreach inst $held_instances {
+  $inst setDoNotTouch 1
+}
+# Every supply pin of a placed cell is on a net now
+set floating {}
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $floating] > 0} {
+  error "final: [llength $floating] supply pins on no net: [lrange $floating 0 9]"
+}
 check_placement -verbose
 
 write_db $out/final.odb

@@ -62,6 +62,16 @@ set after_speed [eco::figures $eco_setup_corner $eco_hold_corner]
 set result [flavour::swap $block $flavour_functions $flavour_from $flavour_to $swap_rounds \
   $eco_setup_corner $flavour_setup_target $eco_hold_corner $flavour_hold_target [dict keys $sped]]
 set after [eco::figures $eco_setup_corner $eco_hold_corner]
+# Clock trim, ahead of the ECO stage only (the block's power file): leaf
+# buffers change flavour by their registers' arrival. Its setup and hold
+# changes are the ECO stage's to mend, and the setup step after it.
+set trim ""
+if {[llength $swap_rounds] > 0 && [info exists flavour_clock_trim]} {
+  source $::env(FLOW_LIB_DIR)/clock_balance.tcl
+  source $::env(FLOW_LIB_DIR)/clock_trim.tcl
+  set trim [clock_trim::trim {*}$flavour_clock_trim]
+  set after_trim [eco::figures $eco_setup_corner $eco_hold_corner]
+}
 set counts_after [flavour_counts $block]
 
 write_db $flavour_out
@@ -82,6 +92,19 @@ lappend lines "candidates: [dict get $result candidates], swapped: [dict size [d
 lappend lines "rounds (threshold ps, tried, taken back, setup ps, hold ps):"
 foreach round [dict get $result rounds] {
   lappend lines [format "  %5.0f %7d %6d %8.1f %8.1f" {*}$round]
+}
+if {$trim ne ""} {
+  lassign $trim trim_moves trim_rounds
+  lassign $flavour_clock_trim trim_clock trim_order trim_early trim_late
+  lappend lines "clock trim of $trim_clock: leaves more than $trim_late ps over the registers' mean at $eco_setup_corner a flavour faster, more than $trim_early ps under it a flavour slower ([join $trim_order { to }])"
+  lappend lines "rounds (round, registers' min, mean, max ps, leaves faster, slower):"
+  foreach round $trim_rounds {
+    lappend lines [format "  %2d %8.1f %8.1f %8.1f %6d %6d" {*}$round]
+  }
+  dict for {leaf change} $trim_moves {
+    lappend lines "  $leaf: [join $change { to }]"
+  }
+  lappend lines [eco::format_figures trimmed $after_trim]
 }
 lappend lines "cells by function and flavour, before and after:"
 foreach key [lsort [dict keys [dict merge $counts_before $counts_after]]] {
