@@ -7,7 +7,7 @@ revised plan (cases A1 to A4). Later findings of the project's own runs are
 listed as P and C rows. The plan of release 1.1, the status bit
 ``parked_input`` added by an ECO on the 1.0 database, was reviewed once by
 reading (rows E1 to E5). The power plan of release 1.2 was reviewed once by
-reading (rows L1 to L5). Each row gives the failing case, its severity, the fix or the
+reading (rows L1 to L5), and the findings of its development builds (rows L6 to L8). Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. The state column says
 whether that test or run has been done on the design as it stands; the README
 names the commit and run of every figure.
@@ -207,16 +207,34 @@ names the commit and run of every figure.
      - high
      - The root gates stay at the pin (release 1.0's placement of them); the tree changes below them: leaf buffers sized by arrival, balancing by sink group.
      - the clock skew report after the tree repair and on the routed 1.2 layout; the idle row's clock column at most 1.553 mW
-     - partly: root gates at the pin; idle clock column 1.553 to 1.037 mW, mean insertion 279.3 ps; skew 65.2 ps at SS on the routed layout, over the plan's 60 ps
+     - done: root gates at the pin; lp-dev-5 read 65.2 ps of register skew at SS on the routed layout; with the clock trim (row L7) lp-dev-7 reads 50.2 ps at SS and 52.1 ps at FF, mean insertion 278.7 ps; idle clock column in the README, Release 1.2
    * - L4
      - Moving the macros' clock to the registers' arrival undoes the hold fix of the register-to-macro paths; the worst FF hold of 1.1, +6.0 ps into ``u_bank2/u_macro``, would read about -11 ps.
      - medium
      - The macros' clock twins keep release 1.0's BUFx16f SLVT master one level above the leaf; the hold lever is left out, since the 759 hold cells of 1.1 draw 0.12 mW at full load.
      - FF hold at least +5 ps in both modes at sign-off; hold cells by function in the cell-count reports of 1.1 and 1.2
-     - partly: macros 243.4 ps mean arrival at SS (1.1 247.6 ps); hold cells 759 to 635; the worst FF hold is +2.5 ps on input-port paths into ``u_input``, under +5 ps
+     - done: macros 243.8 ps mean arrival at SS (1.1 247.6 ps); hold cells 759 to 724; the worst FF hold at sign-off is +6.8 ps in both modes (lp-dev-7; lp-dev-5 read +2.5 ps on input-port paths, row L8)
    * - L5
      - A goal on a figure that sign-off does not produce (the own report's 30.56 mW) stops the ``goals`` check, and the configuration could never pass.
      - medium
      - The only power goal is ``power_mw - macro_power_mw`` over the window, written as a formula goal (``value``) with the name ``standard_cell_power_mw``; the 30.56 mW bound sits in the idle-power report, whose self-test fails 0.01 mW above its figure.
      - ``--only power,goals`` on the draft configuration with the 1.1 database (the goal read and failed at 34.24 mW against 30.81 mW; the goal written as a bare formula in ``figure`` was refused as an unknown figure); the idle-power self-test
      - done
+   * - L6
+     - Found by sign-off on lp-dev-5: the tree builder clusters sinks by distance alone, and ``clknet_leaf_51_bank_clk`` held 9 registers west of ``u_bank3``'s macro and 7 east of it; its wire ran round the macro's south end (about 100 um on M2 and M3, since leaf nets are routed on the signal layers) and the 7 read 116.3 ps of clock slew at TT against 60 ps. Leaf sizing at placement estimates a tree on M5 and cannot see the detour.
+     - high
+     - The ECO stage splits a leaf whose sinks read over 60 ps at SS: those sinks go to a new buffer beside them, the master of the nearest leaf of the same clock gate, fed from that leaf's input net (``flow/lib/clock_leaf_split.tcl``; the ECO's ``eco_clock_leaves`` hook). The final stage connects the supplies of dont_touch cells, which ``global_connect`` skips.
+     - sign-off ``clocks`` on the 1.2 layout; the final stage's check of supply pins on no net
+     - done: lp-dev-7, worst clock slew 38.8 ps at TT, ``clocks`` passes; sign-off's ``ir`` stopped on the unconnected buffer before the fix, and the check's code, run after ``global_connect`` alone on lp-dev-7's ECO database, found its 2 supply pins
+   * - L7
+     - Found on lp-dev-5: register skew 65.2 ps at SS against the plan's 60 ps; the row engine's west leaves came at 255 ps and the free-running and bank leaves in the north-east at 320 ps, on extracted parasitics (44.5 ps at placement).
+     - medium
+     - The flavour stage trims the clock after its swap: leaves more than 30 ps over the registers' mean arrival at SS take the next faster flavour, those more than 22 ps under it the next slower one (``flow/lib/clock_trim.tcl``; on lp-dev-5 a BUFx4f leaf came 11 ps earlier from LVT to SLVT and 9 ps later to RVT). The trim's setup and hold changes are the ECO stage's to mend.
+     - the own clock skew report on the final layout; setup and hold at sign-off
+     - done: lp-dev-7, 20 leaves to SLVT and 2 to RVT, skew 50.2 ps at SS; setup +31.2 ps at SS, hold +6.8 ps at FF
+   * - L8
+     - Found on lp-dev-5: the port budgets count from the register nearest the mean arrival at every loaded corner; the flow loads SS and FF, sign-off one corner a session over SS, TT and FF, and they chose registers 6.2 ps apart at FF. The stream inputs' hold read +6.3 ps in the ECO stage and +2.5 ps at sign-off. After the leaf split, its rerouted feed net moved a shift path to +1.0 ps (lp-dev-6).
+     - medium
+     - The flavour and ECO stages time the ``in_*`` ports' hold with the minimum input delay at -10 ps (``ocmulgee_sdfec_eco_lp.sdc``), and a second ECO round repairs hold again after the split, with the same margin on the scan inputs of ``clk`` (``ocmulgee_sdfec_eco2_lp.sdc``).
+     - FF hold at sign-off in both modes
+     - done: lp-dev-7, +6.8 ps at FF in both modes (worst path a scan shift path in ``u_row/u_sel``)

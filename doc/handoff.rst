@@ -81,30 +81,33 @@ Release 1.2 (in development)
 
 Release 1.2 is the 1.1 function implemented afresh for lower power (power
 plan of release 1.2). Its views are in ``handoff-1.2/`` and come from the
-development build ``lp-dev-5`` (commit e344882, runs/lp-dev.rst); a
-figure marked *lp-dev-5* is that run's. The release run of 1.2 is open, so
+development build ``lp-dev-7`` (commit bb81389, runs/lp-dev.rst); a
+figure marked *lp-dev-7* is that run's. The release run of 1.2 is open, so
 these views are not yet a release's. Between the 1.1 and the 1.2 views:
 
 - the LEF is byte for byte 1.1's (outline, pins and straps);
 - the Liberty models have the same 285 pins and 427 timing groups at SS and
   at FF, with other figures; their output-load template is one where 1.1's
-  had two (*lp-dev-5*);
+  had two (*lp-dev-7*);
 - the clock latency that the constraints carry for the ports' registers is
-  257.3 ps at SS and 165.0 ps at FF for ``clk`` (1.1: 263.5 and 173.8 ps),
-  121.0 and 74.6 ps for ``ring_clk`` (1.1: 117.2 and 71.6 ps)
-  (*lp-dev-5*);
+  256.8 ps at SS and 164.8 ps at FF for ``clk`` (1.1: 263.5 and 173.8 ps),
+  121.1 and 74.7 ps for ``ring_clk`` (1.1: 117.2 and 71.6 ps)
+  (*lp-dev-7*);
 - the netlist is a new one: another synthesis and another tree; RVT
-  registers on 7,931 of 8,033 (1.1: LVT) and most logic RVT (*lp-dev-5*,
-  flavour report before the ECO).
+  registers on 7,930 of 8,033 (1.1: LVT) and most logic RVT; leaf buffers
+  sized from BUFx4f LVT up, 20 of them trimmed to SLVT and 2 to RVT, below
+  release 1.0's BUFx16f SLVT tree; one leaf buffer more than the tree
+  builder made, ``clock_leaf_split_0`` (*lp-dev-7*, flavour and ECO
+  reports).
 
 Scan in 1.2: chains 0 to 6 (``clk``) hold 1,139 flops each and chain 7
-(``ring_clk``) 56, 8,029 flops in all (*lp-dev-5*). Every chain of ``clk``
+(``ring_clk``) 56, 8,029 flops in all (*lp-dev-7*). Every chain of ``clk``
 has an odd count, so ``scan_out[0]`` to ``scan_out[6]`` give the inverse of
 what entered their ``scan_in``, and ``scan_out[7]`` gives it true. In 1.1
 chains 0 and 3 held 1,138 and 1,140 flops and gave it true: a tester
 program for 1.1 inverts ``scan_out[0]`` and ``scan_out[3]`` for 1.2. The
 flush test passes on the 1.2 netlist with its chain list and fails on a
-broken chain (*lp-dev-5*).
+broken chain (*lp-dev-7*).
 
 Views
 -----
@@ -172,11 +175,11 @@ is the one that holds across machines.
      - ``ocmulgee_sdfec.gds`` (``final.gds``)
      - ``fa101eaddc37fd6d901ce25b8141c894568620b7e1b3f9e6acba950c60eb502b``
 
-The 1.2 digests come from the development build ``lp-dev-5`` (commit
-e344882): ``ocmulgee_sdfec.gds.gz``
-``3732e6706358ee00602be3eb4258b3b2060cf31dd9a17a7693f0ad2bb76fd07e``,
+The 1.2 digests come from the development build ``lp-dev-7`` (commit
+bb81389): ``ocmulgee_sdfec.gds.gz``
+``084688fc65661dcbb78c2f61f5779f18fc8624b9ee6a78e0549462f6efc60d5d``,
 ``final.gds``
-``1208604dfc41a8d626ea392d8ddc741432b3191fc1e7caaa298e0f05c348b81e``, in
+``58ba554b8f3f442da4082fc20dbefad2a6feb826216532a2d8e715026829e899``, in
 ``handoff-1.2/gds.sha256``; ``make lp-handoff`` checks against them.
 
 The same digests stand in ``handoff/gds.sha256`` and

@@ -252,7 +252,7 @@ Sum
 Measured
 --------
 
-Development build ``lp-dev-5`` (commit e344882; runs/lp-dev.rst), the
+Development build ``lp-dev-7`` (commit bb81389; runs/lp-dev.rst), the
 project's idle-power report and power breakdown on its final database, the
 same workloads as 1.1's:
 
@@ -264,17 +264,22 @@ same workloads as 1.1's:
      - measured, full load
    * - clock network (leaf buffers, upper tree, gates)
      - -3.7 to -4.7 mW
-     - -4.82 mW (leaf buffers 8.33 to 4.06 mW, upper tree 2.61 to 2.06 mW)
+     - -4.80 mW (leaf buffers 8.33 to 4.09 mW, upper tree 2.61 to 2.06 mW)
    * - flavours (registers, logic, repair, port cells)
      - -0.85 mW
      - -0.91 mW (registers -0.52, logic -0.36, repair and port -0.02)
    * - hold cells
      - at most -0.1 mW
-     - -0.03 mW (759 to 635 cells)
+     - -0.01 mW (759 to 724 cells)
    * - total, standard cells
      - -4.55 mW at the low ends
-     - 33.956 to 28.196 mW, -5.76 mW (-17.0%)
+     - 33.956 to 28.236 mW, -5.72 mW (-16.8%)
 
-- Idle: 2.783 to 2.185 mW; the idle clock column 1.553 to 1.037 mW;
-  idle 7.75% and parked 7.85% of full load.
-- Sign-off's measure over the full-load window: in the README, Release 1.2.
+- Idle: 2.783 to 2.203 mW; the idle clock column 1.553 to 1.055 mW;
+  idle 7.80% and parked 7.96% of full load.
+- Against run ``lp-dev-5`` (28.196 mW): the clock tree 6.121 to 6.142 mW,
+  from the clock trim that brought the register skew from 65.2 to 50.2 ps
+  at SS (20 leaf buffers to SLVT, 2 to RVT) and the leaf split; the hold
+  cells 0.083 to 0.103 mW, from the 89 more of the two ECO rounds.
+- Sign-off's measure over the full-load window: 28.503 mW against the goal
+  of 30.81 mW (README, Release 1.2).

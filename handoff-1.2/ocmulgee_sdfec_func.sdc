@@ -4,10 +4,10 @@
 # Port budgets count from the mean clock arrival at the block's registers
 # (the SDC's at_mean_arrival), here written against the clock alone. The
 # mean arrival after the clock port, from the extracted parasitics:
-#   clk at slow: 257.3 ps
-#   clk at fast: 165.0 ps
-#   ring_clk at slow: 121.0 ps
-#   ring_clk at fast: 74.6 ps
+#   clk at slow: 256.8 ps
+#   clk at fast: 164.8 ps
+#   ring_clk at slow: 121.1 ps
+#   ring_clk at fast: 74.7 ps
 # Reference register of clk in the block: u_diag/chunk_data[100]_reg/CLK
 # Reference register of ring_clk in the block: u_ring/shadow[16]_reg/CLK
 # Left out: set_propagated_clock (2), set_timing_derate (10), exceptions on cells (4), settings on supply ports (2).

@@ -4,10 +4,10 @@
 # Port budgets count from the mean clock arrival at the block's registers
 # (the SDC's at_mean_arrival), here written against the clock alone. The
 # mean arrival after the clock port, from the extracted parasitics:
-#   clk at slow: 261.5 ps
-#   clk at fast: 168.2 ps
-#   ring_clk at slow: 121.0 ps
-#   ring_clk at fast: 74.6 ps
+#   clk at slow: 259.9 ps
+#   clk at fast: 167.6 ps
+#   ring_clk at slow: 121.1 ps
+#   ring_clk at fast: 74.7 ps
 # Reference register of clk in the block: u_ctrl/late_bound_q[0][4]_reg/CLK
 # Reference register of ring_clk in the block: u_ring/shadow[16]_reg/CLK
 # Left out: set_propagated_clock (2), set_timing_derate (10), exceptions on cells (4), settings on supply ports (2).

@@ -3,10 +3,10 @@ Release 1.2 development runs
 
 Release 1.2 is the 1.1 function implemented afresh for lower standard-cell
 power at full load (power plan of release 1.2). This record lists the
-trials and development builds that led to the flow of commit e344882, and
-the figures of the last build, run ``lp-dev-5``. The release run of 1.2 (a
-clean clone with an empty build folder that builds and signs off 1.0, 1.1
-and 1.2) is open.
+trials and development builds that led to the flow of commit bb81389, and
+the figures of the last build, run ``lp-dev-7``, with those of ``lp-dev-5``
+before it. The release run of 1.2 (a clean clone with an empty build folder
+that builds and signs off 1.0, 1.1 and 1.2) is open.
 
 Trials
 ------
@@ -76,6 +76,47 @@ summed over the clock-tree cells and gates.
      - 12 cells a flavour faster, setup +13.4 to +30.6 ps, hold +6.3 ps
        kept. The first try crashed in the timer (getProperty of a path):
        the step changed masters while it read the path.
+   * - ``lp-inspect-5``
+     - the leaf of the worst clock slew and the register arrivals of
+       ``lp-dev-5``, with sign-off's SS and TT parasitics and one corner a
+       session
+     - ``clknet_leaf_51_bank_clk`` (BUFx6f LVT at x 137.7 um, west of
+       ``u_bank3``'s macro) drives 9 registers beside it (30 ps) and 7 east
+       of the macro at x 160 to 163 um (116 ps at TT, 124 ps at SS, 37 ps
+       later): its wire runs south round the macro on M2 and M3, about
+       100 um. Leaf nets are routed on the signal layers; 9.3 of the
+       clock's 15.6 mm of wire lie on M2 and M3 in 1.2 as in 1.1. Register
+       arrivals at SS: 254.9 to 320.1 ps, the latest in
+       ``clknet_leaf_27_clk_regs`` and ``_15_clk_regs`` (u_ctrl) and the
+       bank leaves east of ``u_bank3``, the earliest in
+       ``clknet_leaf_150_row_clk`` and ``_151_``
+   * - ``lp-flavour-leaf-5``
+     - a leaf buffer's flavour changed alone on ``lp-dev-5``'s final
+       database, SS and FF sessions
+     - ``clkbuf_leaf_27_clk_regs`` BUFx4f LVT to SLVT: 319.8 to 308.9 ps at
+       SS (216.7 to 212.3 ps at FF); to BUFx6f SLVT 304.5 ps;
+       ``clkbuf_leaf_150_row_clk`` LVT to RVT: 255.5 to 264.9 ps
+   * - ``lp-reference-5``
+     - the worst FF hold path of ``lp-dev-5`` in the flow's session (SS and
+       FF loaded) and in sign-off's report
+     - the input delays count from ``u_diag/chunk_data[100]_reg`` in the
+       flow (157.8 ps at FF) and from ``u_diag/u_tpu/cand_e0[3]_reg`` at
+       sign-off (151.6 ps): ``in_data[93]`` reads +8.7 ps in the flow and
+       +2.5 ps at sign-off; 20 stream inputs are under +6 ps at sign-off
+   * - ``lp-split-5``
+     - ``clock_leaf_split.tcl`` on ``lp-dev-5``'s final database, without
+       routing
+     - 7 sinks to ``clock_leaf_split_0`` (BUFx6f LVT at 162.1, 91.0 um), fed
+       from ``net3809`` like ``clkbuf_leaf_52_bank_clk``. The first tries
+       stopped on names with brackets (the database escapes them) and on
+       ODB-0373 (the tree's nets are dont_touch in the database)
+   * - ``lp-trim-5``
+     - the flavour stage with the clock trim on ``lp-dev-5``'s final
+       database
+     - 20 leaves to SLVT, 2 to RVT; latest register 320.1 to 312.0 ps. The
+       trim counted the macros' clock pins and the sinks of
+       ``clknet_leaf_51_bank_clk`` that the split moves; both are left out
+       since
 
 Development builds
 ------------------
@@ -98,7 +139,82 @@ All in ``build/lp`` at 8 threads, each from the stages that changed.
   cells added, 10 resized; hold +6.3 ps); final stage built; not measured
   further, since the setup step after the ECO followed (trial
   ``lp-sped-4``).
-- ``lp-dev-5`` (commit e344882): the flow as it stands. Figures below.
+- ``lp-dev-5`` (commit e344882): figures below; its sign-off failed
+  ``clocks`` (116.3 ps of clock slew at TT) and missed the plan's margins
+  on hold at FF (+2.5 ps) and skew (65.2 ps).
+- ``lp-dev-6`` (the flow of commit bb81389 up to its first ECO round, from
+  the ECO stage on): clock trim, leaf split and port margin. Global
+  placement and placement ran again first at 8 threads, since their digests
+  had been written at another thread count; the stages after them were not
+  redone, so their databases came out as before. ``--only slack,clocks``
+  at sign-off: worst clock slew 38.8 ps at TT, ``clocks`` passes; setup
+  +30.8 ps at SS; hold +1.0 ps at FF on a shift path from
+  ``u_bank3/wd_q[61]_reg`` (``clknet_leaf_31_bank_clk``, a leaf on the
+  split's feed net, which was routed again after hold repair), and +4.96 ps
+  from ``scan_in[1]``.
+- ``lp-dev-7`` (commit bb81389): the second ECO round and the final stage.
+  Sign-off's ``ir`` stopped on ``clock_leaf_split_0``, whose supply pins
+  were on no net (``global_connect`` skips a dont_touch instance); the
+  final stage was fixed and run again. Figures below.
+
+Figures of lp-dev-7
+-------------------
+
+Flow, commit bb81389, 8 threads, from the ECO stage on (the stages up to
+detailed routing are ``lp-dev-1``'s, unchanged since; excerpts
+``lp-dev-7_*`` in ``runs/lp-dev/``):
+
+- Flavour stage before the ECO, as in ``lp-dev-5`` up to the swap (setup
+  +18.9 to +43.3 ps by 16 cells a flavour faster; 25,404 cells to RVT, 614
+  taken back; setup +30.1 ps), timed with the stream inputs' margin (hold
+  -0.3 ps at FF on that basis); then the clock trim: 20 leaves LVT to SLVT,
+  2 LVT to RVT, register arrivals at SS 254.7 to 319.9 ps before and 257.8
+  to 309.4 ps after, the sinks of ``clknet_leaf_51_bank_clk`` over the slew
+  limit left out (``lp-dev-7_flavour_report.txt``).
+- ECO stage, first round, first try: ``clknet_leaf_51_bank_clk`` split (7
+  of 16 sinks, worst 126.8 ps at SS, to ``clock_leaf_split_0``, BUFx6f LVT
+  fed from ``net3809``); 54 slew buffers, 10 cells resized, 69 hold
+  buffers (worst -18.5 ps into ``u_bank3/u_macro/wd_in[4]`` after the
+  trim); 266 nets routed, 3 clock nets among them, 0 markers; setup +20.5
+  ps, hold +1.0 ps. Setup step after it: 12 cells a flavour faster, setup
+  +30.8 ps.
+- ECO stage, second round: 1 slew buffer, 20 hold buffers, 0 markers;
+  setup +31.2 ps, hold +6.4 ps on the flow's constraints with the ports'
+  margin; the setup step changed nothing (``lp-dev-7_eco_report.txt``).
+- Final (run again after the supply fix): utilization 54.07%; 60,644
+  placed cells (register 8,033, clock gate 4, clock tree 861, hold 724,
+  port 152, repair 2,436, logic 48,434); SLVT 0.24%; slice registers 0 um
+  off their sites.
+- Clock tree (own report, extracted): 7,987 ``clk`` sinks, 4 to 9 buffer
+  stages, mean arrival 278.7 ps at SS, register skew 50.2 ps at SS and
+  52.1 ps at FF, macros 243.8 ps mean at SS (``lp-dev-7_clock_skew.txt``).
+- Idle-power report: full 28.236 mW (1.1: 33.956 mW, -16.8%), idle
+  2.203 mW (clock column 1.055 mW), parked 2.247 mW; idle 7.80% and parked
+  7.96% of full load; both bounds pass (``lp-dev-7_idle_power.txt``).
+- Power breakdown against 1.1 (``lp-dev-7_power_breakdown.txt``): clock
+  tree 10.939 to 6.142 mW (leaf buffers 8.327 to 4.085 mW, upper tree
+  2.612 to 2.057 mW), registers 12.699 to 12.178 mW, logic 7.424 to
+  7.064 mW, hold 0.117 to 0.103 mW, repair 2.692 to 2.671 mW.
+- Flush test on the 1.2 netlist: 8 chains, 8,029 flops (chains 0 to 6 of
+  1,139 flops on ``clk``, chain 7 of 56 on ``ring_clk``, every flop
+  inverting), passes; fails on a broken chain. Hand-off views built; LEF
+  byte-equal to 1.1's; GDS digests in ``handoff-1.2/gds.sha256``;
+  ``handoff-gds-check`` passes.
+- ``signoff run signoff/ocmulgee_sdfec_lp.toml --out build/signoff-lp7``:
+  SIGNOFF OPEN, 29 passed, open ``ir`` (2.805% VSS, 2.683% VDD at
+  73.12 mW over the full-load window) and ``record`` (no row yet), both on
+  their pending rows. Goals 4 of 4: standard-cell power 28.503 mW (at most
+  30.81). Setup +31.2 ps at SS; hold +6.8 ps at FF in both modes (a shift
+  path into ``u_row/u_sel/g_lane[0].u_extrinsic/rounded5[2]_reg/SI``),
+  +27.9 ps at SS; shift setup +612.1 ps; worst clock slew 38.8 ps at TT;
+  port skew 24.6 ps; sign-off's clock skew figure 49.3 ps; ``frozen`` 4 of
+  4 (``lp-dev-7_signoff_summary.txt``, ``lp-dev-7_worst_*``).
+- With the ``record`` row removed from ``signoff/pending``: ``--record
+  --out build/signoff-lp7-record`` wrote 17 figures of
+  ``ocmulgee_sdfec_lp`` to ``runs/signoff.csv`` and ended SIGNOFF OPEN, 29
+  passed, ``ir`` open; ``--release --out build/signoff-lp7-release`` ended
+  SIGNOFF FAIL, 30 passed (``record`` 19 of 19), ``ir`` failed: a release
+  takes no pending row (``lp-dev-7_signoff_record_release.txt``).
 
 Figures of lp-dev-5
 -------------------

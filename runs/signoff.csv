@@ -31,3 +31,20 @@ ocmulgee_sdfec_eco1,synth_cells,60391
 ocmulgee_sdfec_eco1,throughput_gbps,16
 ocmulgee_sdfec_eco1,timed_endpoints,34040
 ocmulgee_sdfec_eco1,wire_length_um,380648
+ocmulgee_sdfec_lp,bench_bits_per_cycle,16
+ocmulgee_sdfec_lp,bench_latency_cycles,1093
+ocmulgee_sdfec_lp,cell_area_um2,8125.51
+ocmulgee_sdfec_lp,core_area_um2,27385.1
+ocmulgee_sdfec_lp,die_area_um2,28114.8
+ocmulgee_sdfec_lp,excepted_endpoints,216
+ocmulgee_sdfec_lp,exceptions,15
+ocmulgee_sdfec_lp,hold_slack_ns,0.006792
+ocmulgee_sdfec_lp,max_delays_ns,1
+ocmulgee_sdfec_lp,period_ns,1
+ocmulgee_sdfec_lp,power_mw,73.1225
+ocmulgee_sdfec_lp,setup_slack_ns,0.031169
+ocmulgee_sdfec_lp,standard_cell_power_mw,28.5031
+ocmulgee_sdfec_lp,synth_cells,60391
+ocmulgee_sdfec_lp,throughput_gbps,16
+ocmulgee_sdfec_lp,timed_endpoints,34040
+ocmulgee_sdfec_lp,wire_length_um,383574

@@ -4,8 +4,9 @@
 
 The 1.1 function implemented afresh for lower standard-cell power at full
 load, a drop-in for the 1.1 block (power plan of release 1.2,
-doc/power_plan.rst; README, Release 1.2). Development build `lp-dev-5`
-(commit e344882, runs/lp-dev.rst); the release run is open.
+doc/power_plan.rst; README, Release 1.2). Development build `lp-dev-7`
+(commit bb81389, runs/lp-dev.rst): SIGNOFF OPEN with `ir` pending (the
+drop over the full-load window); the release run is open.
 
 - Power plan: the breakdown of 1.1's power by function, clock-network part,
   level and unit (`flow/power/power_breakdown.tcl`, `.py`, and its
@@ -30,6 +31,15 @@ doc/power_plan.rst; README, Release 1.2). Development build `lp-dev-5`
   database relative to the project's root; 1.1's report was rewritten so.
 - The cell-count report classifies cells by function from the database
   and runs on 1.0, 1.1 and 1.2.
+- After run `lp-dev-5`: the ECO stage splits a clock leaf whose sinks
+  read over 60 ps of clock slew at SS (`clock_leaf_split.tcl`, through the
+  ECO's `eco_clock_leaves` hook), and runs a second round for hold; the
+  flavour stage trims the clock by leaf-buffer flavour (`clock_trim.tcl`);
+  the flavour and ECO stages time the stream and scan inputs' hold with
+  10 ps of margin (`ocmulgee_sdfec_eco_lp.sdc`, `_eco2_lp.sdc`); the final
+  stage connects the supplies of dont_touch cells and fails on a supply pin
+  on no net. Clock slew 116.3 to 38.8 ps at TT, skew 65.2 to 50.2 ps at
+  SS, hold at FF +2.5 to +6.8 ps; full-load standard-cell power 28.236 mW.
 - GDS and netlists are no longer committed (`handoff/`, `handoff-1.1/`);
   each release's GDS digests are kept in `gds.sha256` and checked by
   `make handoff-gds-check`; `make handoff` writes the SPEF too.

@@ -12,12 +12,14 @@ database and is signed off: SIGNOFF PASS under its own configuration
 (Release 1.1 below, run `release-1.1`).
 
 Release 1.2, the 1.1 function implemented afresh for lower power, is in
-development: its development build `lp-dev-5` (commit e344882) draws
-28.20 mW of standard-cell power at full load against 1.1's 33.96 mW
-(-17.0%), and sign-off's power goal passes (28.46 mW against 30.81 mW over
-the full-load window), but its sign-off run ends SIGNOFF OPEN with `clocks` (clock slew on 7 register
-clock pins), `ir` (the full-load window) and `record` pending, and its
-release run is open (Release 1.2 below).
+development: its development build `lp-dev-7` (commit bb81389) draws
+28.24 mW of standard-cell power at full load against 1.1's 33.96 mW
+(-16.8%), sign-off's power goal passes (28.50 mW against 30.81 mW over the
+full-load window) and every target of the specification holds with the
+release's margins but one: the static drop over the full-load window
+(2.805% against 2%; 1.1 reads 2.82% there), which stands pending, so its
+sign-off ends SIGNOFF OPEN and its `--release` run SIGNOFF FAIL (Release
+1.2 below). Its release run is open.
 
 The design is **signed off and released as version 1.0** (commit 2cf326a),
 with the hand-off views written in a fixed order since **release 1.0.1**
@@ -205,71 +207,68 @@ estimates and costs, and the measured savings.
 
 `make lp-signoff` builds 1.2 from a checkout: the synthesis of the 1.1 RTL
 and the flow with the plan's changes (`flow/lp.mk`, `flow/block_lp/`: leaf
-buffers sized by arrival, balancing by sink group, a flavour stage around
-the ECO), the flush test on the 1.2 netlist and on a broken chain, the own
-reports with the power bounds, the views (`handoff-1.2/`), then `signoff
-run signoff/ocmulgee_sdfec_lp.toml`. Its `frozen` check needs 1.1's final
-database, which it builds too.
+buffers sized by arrival, balancing by sink group, a flavour stage with a
+clock trim ahead of the ECO, an ECO stage in two rounds that also splits a
+clock leaf with slow sinks), the flush test on the 1.2 netlist and on a
+broken chain, the own reports with the power bounds, the views
+(`handoff-1.2/`), then `signoff run signoff/ocmulgee_sdfec_lp.toml`. Its
+`frozen` check needs 1.1's final database, which it builds too.
 
-Development build `lp-dev-5` (commit e344882, in `build/lp` from the
+Development build `lp-dev-7` (commit bb81389, in `build/lp` from the
 stages that changed; runs/lp-dev.rst, excerpts in `runs/lp-dev/`):
-`signoff run signoff/ocmulgee_sdfec_lp.toml` ended SIGNOFF FAIL with 27
-checks passed; `clocks` and `ir` failed, `rebuilt` and `record` could not
-run (the views were copied into `handoff-1.2/` while it ran, and
-`ocmulgee_sdfec_lp` has no record row yet). `--only rebuilt` then passed 5
-of 5. The three misses stand in `signoff/pending` with their figures; with
-them, `signoff run signoff/ocmulgee_sdfec_lp.toml --out build/signoff-lp-2`
-at commit ecdc553 ended SIGNOFF OPEN, 28 checks passed, open `ir`, `clocks`
-and `record` (`runs/lp-dev/lp-dev-5_signoff_open_summary.txt`).
+`signoff run signoff/ocmulgee_sdfec_lp.toml --out build/signoff-lp7` ended
+SIGNOFF OPEN with 29 checks passed and `ir` and `record` open on their
+pending rows (`runs/lp-dev/lp-dev-7_signoff_summary.txt`). With the
+`record` row removed, `--record --out build/signoff-lp7-record` wrote the
+configuration's 17 figures to `runs/signoff.csv` and ended SIGNOFF OPEN
+with 29 checks passed and `ir` open; `--release --out
+build/signoff-lp7-release` then ended SIGNOFF FAIL with 30 checks passed
+(`record` 19 of 19) and `ir` failed, since a release takes no pending row
+(`runs/lp-dev/lp-dev-7_signoff_record_release.txt`). 1.2 is therefore not
+signed off.
 
-![Routed layout, development build lp-dev-5](runs/lp-dev/lp-dev-5_final_routed.png)
+![Routed layout, development build lp-dev-7](runs/lp-dev/lp-dev-7_final_routed.png)
 
-| target | requirement | 1.1 (release-1.1) | 1.2 (lp-dev-5) | state |
+| target | requirement | 1.1 (release-1.1) | 1.2 (lp-dev-7) | state |
 |---|---|---|---|---|
-| standard-cell power, full load (idle-power report) | at most 30.56 mW (90% of 1.1) | 33.956 mW | 28.196 mW (-17.0%) | met |
-| standard-cell power over sign-off's full-load window | at most 30.81 mW (goal) | 34.237 mW | 28.461 mW | met |
-| idle power, idle clock column | at most 2.783 and 1.553 mW | 2.783, 1.553 mW | 2.185, 1.037 mW | met |
-| idle and parked power | at most 15% of full load | 8.20%, 8.34% | 7.75%, 7.85% | met |
-| setup, `func`, SS | at least +20 ps | +64.9 ps | +30.6 ps | met |
-| hold, `func` and `shift`, FF (SS) | at least +5 ps | +6.0 ps (+19.9 ps) | +2.5 ps (+27.9 ps), `in_data[93]` into `u_input/word_data[93]_reg` | missed at FF |
+| standard-cell power, full load (idle-power report) | at most 30.56 mW (90% of 1.1) | 33.956 mW | 28.236 mW (-16.8%) | met |
+| standard-cell power over sign-off's full-load window | at most 30.81 mW (goal) | 34.237 mW | 28.503 mW | met |
+| idle power, idle clock column | at most 2.783 and 1.553 mW | 2.783, 1.553 mW | 2.203, 1.055 mW | met |
+| idle and parked power | at most 15% of full load | 8.20%, 8.34% | 7.80%, 7.96% | met |
+| setup, `func`, SS | at least +20 ps | +64.9 ps | +31.2 ps | met |
+| hold, `func` and `shift`, FF (SS) | at least +5 ps | +6.0 ps (+19.9 ps) | +6.8 ps (+27.9 ps) | met |
 | setup, `shift`, SS | slack >= 0 | +616.5 ps | +612.1 ps | met |
-| port registers | within 50 ps of the mean arrival | 21.0 ps | 24.1 ps | met |
-| clock skew, `clk` registers (own report) | at most 60 ps at SS | 51.7 ps | 65.2 ps (sign-off's figure 61.7 ps) | missed |
-| mean insertion, `clk` registers | under 300 ps at SS | 286.0 ps | 279.3 ps | met |
-| clock slew at the registers | at most 60 ps (sign-off `clocks`) | pass | 116.3 ps at TT on 7 pins | missed (pending) |
-| static IR drop | at most 2% a rail | 1.50%, 1.57% (whole run) | 2.68% VDD, 2.80% VSS over the full-load window; 1.1 there 2.69%, 2.82% | missed (pending) |
-| SLVT share | at most 25% of cells | 1.03% | 0.21% | met |
+| port registers | within 50 ps of the mean arrival | 21.0 ps | 24.6 ps | met |
+| clock skew, `clk` registers (own report) | at most 60 ps at SS | 51.7 ps | 50.2 ps (sign-off's figure 49.3 ps) | met |
+| mean insertion, `clk` registers | under 300 ps at SS | 286.0 ps | 278.7 ps | met |
+| clock slew at the registers | at most 60 ps (sign-off `clocks`) | pass | 38.8 ps at TT | met |
+| static IR drop | at most 2% a rail | 1.50%, 1.57% (whole run) | 2.683% VDD, 2.805% VSS over the full-load window; 1.1 there 2.69%, 2.82% | missed (pending) |
+| SLVT share | at most 25% of cells | 1.03% | 0.24% | met |
 | latency, throughput | 1,093 cycles, 16 bits a cycle | yes | yes (1.1 bench) | met |
 | slice registers | within two rows after placement and the ECO | 0 um | 0 um | met |
 | die, pins | 28,115 um2, 1.1's pins and order | | equal (`frozen` 4 of 4; LEF byte-equal) | met |
 | scan flush | passes; fails on a broken chain | yes | yes, 8 chains, 8,029 flops | met |
-| clock tree | | 1,038 cells, 538 BUFx16f SLVT leaves, 4 to 10 stages | 860 cells, leaves mostly BUFx4f LVT, 4 to 9 stages, 236 balancing buffers | |
-| hold cells | | 759 | 635 | |
-| placed cells | (estimate) | 60,824 | 60,553 | |
+| clock tree | | 1,038 cells, 538 BUFx16f SLVT leaves, 4 to 10 stages | 861 cells; 540 leaves, mostly BUFx4f LVT, 20 trimmed to SLVT and 2 to RVT; 4 to 9 stages; 236 balancing buffers | |
+| hold cells | | 759 | 724 | |
+| placed cells | (estimate) | 60,824 | 60,644 | |
 
 Open in release 1.2:
 
+- Static drop over the full-load window (`ir`, pending): the window that
+  makes the power goal a full-load figure also sets the power at which
+  `ir` judges the drop (73.12 mW, 44.62 mW of it in the macros). The worst
+  points lie at the row engine's register files, and 1.1's layout on the
+  same grid reads 2.82% and 2.69% there; the grid and its feed points are
+  1.1's by the drop-in requirement, and the standard cells' 5.7 mW less
+  moved the drop by 0.02 points. Releases 1.0 and 1.1 read 1.50% and 1.57%
+  at their whole-run power.
 - The release run: a clean clone with an empty build folder that builds
   and signs off 1.0, 1.1 and 1.2. Done so far: 1.0 from an empty folder in
   a clean clone of commit 22c895f (run `release-1.2-a`), `make signoff`
   SIGNOFF PASS with 30 checks, `record` 18 of 18, and its GDS equal to run
   release-1.0.1's (`make handoff-gds-check`). 1.1 and 1.2 were not built
-  there: the memory of the machine holds one detailed routing at a time.
-- Clock slew: 7 register clock pins reach 116.3 ps at TT against 60 ps.
-  The leaf buffers are sized by arrival at placement; one leaf's routed
-  load needs a larger size. The fix is a slew term after routing (the
-  flavour stage can make a leaf faster without moving it).
-- Hold at FF is +2.5 ps on the input ports' paths into `u_input` (the ECO
-  repairs to +6 ps on the flow's constraints, which leave the ports'
-  reference latency as the tree gives it).
-- Skew among the `clk` registers is 65.2 ps at SS on extracted parasitics
-  (44.5 ps at placement): the row tree's leaves on the west side come early
-  (255 ps) and the free-running and bank leaves in the north-east late
-  (320 ps).
-- Static drop over the full-load window: the window that makes the power
-  goal a full-load figure also sets the power at which `ir` judges the
-  drop; 1.1 reads 2.82% there too. This is listed pending; the grid is
-  1.0's.
+  there: the machine holds one detailed routing at a time, and the
+  development build's routings came first.
 - Findings: the GDS SHA-256 of 1.2 is the development build's
   (`handoff-1.2/gds.sha256`); DRC windows: sign-off reads 60 of the die's
   300 windows a draw, the draw favours windows with many cells, and 67
