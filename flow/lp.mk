@@ -251,15 +251,28 @@ lp-pictures: lp
 # which [frozen] compares the pins and outline with
 LP_SIGNOFF_CONFIG := signoff/ocmulgee_sdfec_lp.toml
 
-lp-signoff: eco1 lp lp-checks lp-reports lp-handoff
+lp-signoff: eco1 lp lp-checks lp-reports lp-handoff lp-macro-views
 	signoff run $(LP_SIGNOFF_CONFIG)
 
-lp-signoff-record: eco1 lp lp-checks lp-reports lp-handoff
+lp-signoff-record: eco1 lp lp-checks lp-reports lp-handoff lp-macro-views
 	signoff run $(LP_SIGNOFF_CONFIG) --record
+
+# Macro views of the 1.2 configuration: the kit's Liberty without internal
+# power, since it takes the macros' power from the requirements
+# (power.macro_mw); flow/power/macro_power_views.py
+LP_MACRO_VIEWS := $(LP_OUT)/macro_views
+LP_KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+$(LP_MACRO_VIEWS)/%.lib: $(LP_KIT_LIB)/%.lib flow/power/macro_power_views.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/power/macro_power_views.py $< $@
+
+.PHONY: lp-macro-views
+lp-macro-views: $(LP_MACRO_VIEWS)/fakeram_256x128.lib $(LP_MACRO_VIEWS)/fakeregfile_64x64.lib
 
 # CI: lock and design of the 1.2 configuration. Its design file, RTL copy,
 # bench and vectors are the 1.1 configuration's, whose CI run
 # (signoff-eco1-ci) runs the bench on them.
 .PHONY: signoff-lp-ci
-signoff-lp-ci: eco1-sources
+signoff-lp-ci: eco1-sources lp-macro-views
 	signoff run $(LP_SIGNOFF_CONFIG) --only lock,design --out build/signoff-lp-ci

@@ -41,7 +41,7 @@ ocmulgee_sdfec_lp,exceptions,15
 ocmulgee_sdfec_lp,hold_slack_ns,0.006792
 ocmulgee_sdfec_lp,max_delays_ns,1
 ocmulgee_sdfec_lp,period_ns,1
-ocmulgee_sdfec_lp,power_mw,73.1225
+ocmulgee_sdfec_lp,power_mw,40.8165
 ocmulgee_sdfec_lp,setup_slack_ns,0.031169
 ocmulgee_sdfec_lp,standard_cell_power_mw,28.5031
 ocmulgee_sdfec_lp,synth_cells,60391

@@ -33,6 +33,14 @@ reason = "release 1.2 is a drop-in replacement of the 1.1 block: the same ports,
 [power]
 from_ns = 1197
 to_ns = 2152
+# The static drop takes each 256x128 macro at 2.0 mW and each 64x64 macro
+# at 0.8 mW (requirements, Power and IR). Sign-off adds these figures to
+# what a macro's Liberty view draws, so the macros' views below are the
+# kit's without their internal power (make lp-macro-views); their timing is
+# the kit's. At the kit's internal power the eight macros drew 44.62 mW over
+# this window in run lp-dev-7, and the drop read 2.805% on VSS.
+macro_mw.fakeram_256x128 = 2.0
+macro_mw.fakeregfile_64x64 = 0.8
 
 # Standard-cell power over the full-load window at most 90% of 1.1's
 # (configuration ocmulgee_sdfec_lp, power check on the final database of run
@@ -55,11 +63,13 @@ sdc = ["flow/constraints/ocmulgee_sdfec_shift.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.sv"]
+lib = "build/lp/macro_views/fakeram_256x128.lib"
 
 # In-flight store: the kit's shipped Verilog has other pins than its LEF.
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
+lib = "build/lp/macro_views/fakeregfile_64x64.lib"
 
 # Scan ports in functional mode. The specification's budgets name the stream
 # and ring ports; the scan ports stay live in this mode (each chain's end
