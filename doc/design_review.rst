@@ -7,7 +7,7 @@ revised plan (cases A1 to A4). Later findings of the project's own runs are
 listed as P and C rows. The plan of release 1.1, the status bit
 ``parked_input`` added by an ECO on the 1.0 database, was reviewed once by
 reading (rows E1 to E5). The power plan of release 1.2 was reviewed once by
-reading (rows L1 to L5), and the findings of its development builds (rows L6 to L8). Each row gives the failing case, its severity, the fix or the
+reading (rows L1 to L5), and the findings of its development builds (rows L6 to L9). Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. The state column says
 whether that test or run has been done on the design as it stands; the README
 names the commit and run of every figure.
@@ -195,7 +195,7 @@ names the commit and run of every figure.
      - high
      - The 1.2 configuration sets its ``[power]`` window to the streaming part of the workload run (1,197 to 2,152 ns, 955 cycles in and out), and 1.1 is measured under it first: 34.24 mW.
      - the 1.2 configuration's ``power`` check on the release-1.1 final database, then on 1.2
-     - done: 1.1 reads 34.24 mW under the window, 1.2 (lp-dev-5) 28.46 mW, goal passed; the window also raises the power at which ``ir`` judges the drop (1.1 2.82%, 1.2 2.80%, pending)
+     - done: 1.1 reads 34.24 mW under the window, 1.2 (lp-dev-7) 28.50 mW, goal passed; the window also sets the power at which ``ir`` judges the drop (row L9)
    * - L2
      - The levers' low ends add up to about 8%, and an ECO of sizing and hold buffers reaches 2 to 6%.
      - high
@@ -238,3 +238,9 @@ names the commit and run of every figure.
      - The flavour and ECO stages time the ``in_*`` ports' hold with the minimum input delay at -10 ps (``ocmulgee_sdfec_eco_lp.sdc``), and a second ECO round repairs hold again after the split, with the same margin on the scan inputs of ``clk`` (``ocmulgee_sdfec_eco2_lp.sdc``).
      - FF hold at sign-off in both modes
      - done: lp-dev-7, +6.8 ps at FF in both modes (worst path a scan shift path in ``u_row/u_sel``)
+   * - L9
+     - Found by sign-off on lp-dev-5 and lp-dev-7: over the full-load window the drop read 2.805% on VSS and 2.683% on VDD (1.1's layout 2.82% and 2.69%), at the row engine's register files. ``ir`` took the macros at their Liberty views' power, 44.62 mW over the window, while the requirements take each 256x128 macro at 2.0 mW and each 64x64 macro at 0.8 mW for the drop (11.2 mW).
+     - high
+     - The 1.2 configuration gives the macros the requirements' power: ``power.macro_mw`` of 2.0 and 0.8 mW, which sign-off adds to a view's own power, and views that are the kit's without internal power (``flow/power/macro_power_views.py``, ``make lp-macro-views``; their timing is the kit's). The grid and feed points stay 1.1's.
+     - sign-off ``power`` and ``ir`` on the 1.2 layout; the generator stops on a view without internal power
+     - done: lp-dev-7, 1.381% on VSS and 1.349% on VDD at 40.82 mW (macros 12.31 mW: the requirements' 11.2 mW, the views' leakage of 1.03 mW and the switching of the nets that the macros drive); standard-cell power unchanged at 28.503 mW; the generator, run on its own output, stopped with "has no internal_power group"

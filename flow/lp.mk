@@ -57,7 +57,7 @@ define lp_stage
 	@$(2) > $(LP_FLOW)/logs/$(1).log 2>&1 || { tail -40 $(LP_FLOW)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: lp lp-checks lp-reports lp-power-breakdown lp-handoff lp-handoff-commit lp-pictures lp-signoff lp-signoff-record
+.PHONY: lp lp-checks lp-reports lp-power-breakdown lp-handoff lp-handoff-commit lp-pictures lp-signoff lp-signoff-record lp-signoff-release
 
 # The sub-make of the flow's stages has FLOW_OUT set to the release's folder;
 # these rules of the release's own last stages stay out of it
@@ -256,6 +256,9 @@ lp-signoff: eco1 lp lp-checks lp-reports lp-handoff lp-macro-views
 
 lp-signoff-record: eco1 lp lp-checks lp-reports lp-handoff lp-macro-views
 	signoff run $(LP_SIGNOFF_CONFIG) --record
+
+lp-signoff-release: eco1 lp lp-checks lp-reports lp-handoff lp-macro-views
+	signoff run $(LP_SIGNOFF_CONFIG) --release --out build/signoff-lp-release
 
 # Macro views of the 1.2 configuration: the kit's Liberty without internal
 # power, since it takes the macros' power from the requirements

@@ -3,9 +3,9 @@ Release 1.2 development runs
 
 Release 1.2 is the 1.1 function implemented afresh for lower standard-cell
 power at full load (power plan of release 1.2). This record lists the
-trials and development builds that led to the flow of commit bb81389, and
-the figures of the last build, run ``lp-dev-7``, with those of ``lp-dev-5``
-before it. The release run of 1.2 (a clean clone with an empty build folder
+trials and development builds that led to the flow of commit bb81389 and
+the configuration of commit b010f5c, and the figures of the last build,
+run ``lp-dev-7``, with those of ``lp-dev-5`` before it. The release run of 1.2 (a clean clone with an empty build folder
 that builds and signs off 1.0, 1.1 and 1.2) is open.
 
 Trials
@@ -187,7 +187,12 @@ detailed routing are ``lp-dev-1``'s, unchanged since; excerpts
   off their sites.
 - Clock tree (own report, extracted): 7,987 ``clk`` sinks, 4 to 9 buffer
   stages, mean arrival 278.7 ps at SS, register skew 50.2 ps at SS and
-  52.1 ps at FF, macros 243.8 ps mean at SS (``lp-dev-7_clock_skew.txt``).
+  52.1 ps at FF, macros 243.8 ps mean at SS (``lp-dev-7_clock_skew.txt``);
+  861 clock-tree cells, 724 hold cells. On the final database 528 clock
+  nets drive registers alone: 478 of them 16 registers, the rest 1 to 15;
+  their drivers are BUFx4f LVT (432), BUFx6f LVT (63), BUFx4f SLVT (13),
+  BUFx6f SLVT (6), BUFx8 SLVT (1), BUFx16f SLVT (9, ``ring_clk``'s leaves
+  among them), BUFx4f RVT (2) and BUFx2 LVT (2, balancing buffers).
 - Idle-power report: full 28.236 mW (1.1: 33.956 mW, -16.8%), idle
   2.203 mW (clock column 1.055 mW), parked 2.247 mW; idle 7.80% and parked
   7.96% of full load; both bounds pass (``lp-dev-7_idle_power.txt``).
@@ -215,6 +220,22 @@ detailed routing are ``lp-dev-1``'s, unchanged since; excerpts
   passed, ``ir`` open; ``--release --out build/signoff-lp7-release`` ended
   SIGNOFF FAIL, 30 passed (``record`` 19 of 19), ``ir`` failed: a release
   takes no pending row (``lp-dev-7_signoff_record_release.txt``).
+- The drop was judged with the macros at their Liberty views' power, 44.62
+  of the 73.12 mW over the window, while the requirements take 2.0 mW for
+  each 256x128 macro and 0.8 mW for each 64x64 one. ``--only
+  power,ir,goals,slack --out build/signoff-lp-irtest`` with the
+  configuration of commit b010f5c (``power.macro_mw`` and the kit's macro
+  views without internal power): 40.82 mW in all, macros 12.31 mW (the
+  requirements' 11.2 mW, the views' leakage 1.03 mW and the switching of
+  the nets that the macros drive), standard cells 28.503 mW as before;
+  drop 1.381% on VSS at ``macro_clk_u_diag_u_store_u_low_u_macro_wclk`` and
+  1.349% on VDD; setup and hold as before.
+- At commit b010f5c, with an empty pending list: ``--record --out
+  build/signoff-lp7b-record`` ended SIGNOFF PASS with 30 checks passed and
+  rewrote the row's ``power_mw`` (73.12 to 40.82 mW); ``--release --out
+  build/signoff-lp7b-release`` ended SIGNOFF PASS with 31 checks passed,
+  ``record`` 19 of 19
+  (``lp-dev-7_signoff_pass.txt``).
 
 Figures of lp-dev-5
 -------------------

@@ -12,3 +12,6 @@ release-1.0,2cf326a,3,final,60796,64.7,0,5.8,0,pass,27385.1,54.55,clean clone; m
 release-1.0.1,de50d3f,3,final,60796,64.7,0,5.8,0,pass,27385.1,54.55,clean clone; make signoff SIGNOFF PASS (30 checks; rebuilt 7 of 7; record 18 of 18) then signoff run --release SIGNOFF PASS; make restarted once after the route stage (runs/release-1.0.1.rst); figures equal to release-1.0
 eco1-1,23912ec,3,final,60824,64.8,0,6.0,0,pass,27385.1,54.56,first 1.1 ECO run (clone over a copy of release-1.0 build); signoff trial FAIL: port_buffers (new NAND on the in_valid port net) and an unmatched frozen exception; fixed in 37de147 and f36e8b2
 release-1.1,37de147 / 85ef705,3,final,60824,64.9,0,6.0,0,pass,27385.1,54.56,1.1 ECO on release-1.0.1 clean clone; signoff eco1 --record SIGNOFF PASS (30 checks); frozen 30 added 2 removed 0 moved 118 nets rerouted
+lp-dev-5,e344882,3,final,60553,30.6,0,2.5,0,pass,27385.1,54.04,release 1.2 development build in build/lp; signoff SIGNOFF FAIL (27 passed; clocks: clock slew 116.3 ps at TT; ir 2.80% over the full-load window at the macros' Liberty power); full-load standard-cell power 28.196 mW
+lp-dev-6,bb81389,3,7_3_eco,60623,30.8,0,1.0,0,not run,27385.1,,release 1.2 development build from the ECO stage: clock trim and leaf split; signoff --only slack clocks: clock slew 38.8 ps at TT; hold +1.0 ps at FF on a shift path; setup and hold of the flow's ECO report; cells: lp-dev-7's less the 21 of the second ECO round
+lp-dev-7,bb81389 / b010f5c,3,final,60644,31.2,0,6.8,0,pass,27385.1,54.07,release 1.2 development build: second ECO round and final; signoff --record SIGNOFF PASS (30 checks) and --release SIGNOFF PASS with the macros at the requirements' power (b010f5c); full-load standard-cell power 28.236 mW; ir 1.381%

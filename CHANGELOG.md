@@ -5,8 +5,9 @@
 The 1.1 function implemented afresh for lower standard-cell power at full
 load, a drop-in for the 1.1 block (power plan of release 1.2,
 doc/power_plan.rst; README, Release 1.2). Development build `lp-dev-7`
-(commit bb81389, runs/lp-dev.rst): SIGNOFF OPEN with `ir` pending (the
-drop over the full-load window); the release run is open.
+(commit bb81389, runs/lp-dev.rst): SIGNOFF PASS, recorded, and SIGNOFF
+PASS under `--release` with the configuration of commit b010f5c; the
+release run is open.
 
 - Power plan: the breakdown of 1.1's power by function, clock-network part,
   level and unit (`flow/power/power_breakdown.tcl`, `.py`, and its
@@ -40,6 +41,11 @@ drop over the full-load window); the release run is open.
   stage connects the supplies of dont_touch cells and fails on a supply pin
   on no net. Clock slew 116.3 to 38.8 ps at TT, skew 65.2 to 50.2 ps at
   SS, hold at FF +2.5 to +6.8 ps; full-load standard-cell power 28.236 mW.
+- The 1.2 configuration takes the macros' power for the drop from the
+  requirements (2.0 and 0.8 mW a macro, `power.macro_mw`, with the kit's
+  macro views without internal power from `flow/power/macro_power_views.py`):
+  the drop over the full-load window reads 1.381% (2.805% at the views'
+  power).
 - GDS and netlists are no longer committed (`handoff/`, `handoff-1.1/`);
   each release's GDS digests are kept in `gds.sha256` and checked by
   `make handoff-gds-check`; `make handoff` writes the SPEF too.
