@@ -5,8 +5,12 @@ Release 1.2 is the 1.1 function implemented afresh for lower standard-cell
 power at full load (power plan of release 1.2). This record lists the
 trials and development builds that led to the flow of commit bb81389 and
 the configuration of commit b010f5c, and the figures of the last build,
-run ``lp-dev-7``, with those of ``lp-dev-5`` before it. The release run of 1.2 (a clean clone with an empty build folder
-that builds and signs off 1.0, 1.1 and 1.2) is open.
+run ``lp-dev-7``, with those of ``lp-dev-5`` before it. The release run of 1.2 (a clean clone with an empty build folder that
+builds and signs off 1.0, 1.1 and 1.2) is open: a clean clone of commit
+22c895f built 1.0 (run ``release-1.2-a``, SIGNOFF PASS, GDS equal to
+release-1.0.1's) and then 1.1 in the same folder (run ``release-1.2-b``,
+SIGNOFF PASS with 31 checks, ``record`` 18 of 18, GDS equal to
+release-1.1's); 1.2 was not built there.
 
 Trials
 ------

@@ -15,3 +15,5 @@ release-1.1,37de147 / 85ef705,3,final,60824,64.9,0,6.0,0,pass,27385.1,54.56,1.1 
 lp-dev-5,e344882,3,final,60553,30.6,0,2.5,0,pass,27385.1,54.04,release 1.2 development build in build/lp; signoff SIGNOFF FAIL (27 passed; clocks: clock slew 116.3 ps at TT; ir 2.80% over the full-load window at the macros' Liberty power); full-load standard-cell power 28.196 mW
 lp-dev-6,bb81389,3,7_3_eco,60623,30.8,0,1.0,0,not run,27385.1,,release 1.2 development build from the ECO stage: clock trim and leaf split; signoff --only slack clocks: clock slew 38.8 ps at TT; hold +1.0 ps at FF on a shift path; setup and hold of the flow's ECO report; cells: lp-dev-7's less the 21 of the second ECO round
 lp-dev-7,bb81389 / b010f5c,3,final,60644,31.2,0,6.8,0,pass,27385.1,54.07,release 1.2 development build: second ECO round and final; signoff --record SIGNOFF PASS (30 checks) and --release SIGNOFF PASS with the macros at the requirements' power (b010f5c); full-load standard-cell power 28.236 mW; ir 1.381%
+release-1.2-a,22c895f,3,final,60796,64.7,0,5.8,0,pass,27385.1,54.55,1.0 in a clean clone of 22c895f with an empty build folder: make signoff SIGNOFF PASS (30 checks; record 18 of 18); GDS equal to release-1.0.1's (handoff-gds-check)
+release-1.2-b,22c895f,3,final,60824,64.9,0,6.0,0,pass,27385.1,54.56,1.1 in the release clone of 22c895f after release-1.2-a's 1.0 (empty folder): make eco1 eco1-checks eco1-reports eco1-handoff eco1-pictures; GDS equal to release-1.1's (handoff-gds-check); signoff eco1 SIGNOFF PASS (31 checks; record 18 of 18)

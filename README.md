@@ -263,14 +263,21 @@ Open in release 1.2:
   over the full-load window) the drop reads 2.805% on VSS, and 1.1's
   layout on the same grid 2.82%, at the row engine's register files.
   Releases 1.0 and 1.1 were signed off with the views' power over the whole
-  workload run (1.50%, 1.57%), which the requirements' figures would lower.
+  workload run (1.50%, 1.57%), and their configurations stay so.
 - The release run: a clean clone with an empty build folder that builds
   and signs off 1.0, 1.1 and 1.2. Done so far: 1.0 from an empty folder in
   a clean clone of commit 22c895f (run `release-1.2-a`), `make signoff`
   SIGNOFF PASS with 30 checks, `record` 18 of 18, and its GDS equal to run
-  release-1.0.1's (`make handoff-gds-check`). 1.1 and 1.2 were not built
-  there: the machine holds one detailed routing at a time, and the
-  development build's routings came first.
+  release-1.0.1's (`make handoff-gds-check`). Then 1.1 in the same clone
+  and folder (run `release-1.2-b`): `make eco1 eco1-checks eco1-reports
+  eco1-handoff eco1-pictures`, its GDS equal to run release-1.1's (`.gz`
+  1d30e671..., GDS fa101ead...), and `signoff run
+  signoff/ocmulgee_sdfec_eco1.toml` SIGNOFF PASS with 31 checks, `record`
+  18 of 18. The 1.0 and 1.1 configurations, limits, RTL and benches are
+  unchanged since that commit. 1.2 was not built from an empty folder:
+  that takes about three and a half hours, and the machine holds one
+  detailed routing at a time, so the development build's routings came
+  first.
 - Findings: the GDS SHA-256 of 1.2 is the development build's
   (`handoff-1.2/gds.sha256`); DRC windows: sign-off reads 60 of the die's
   300 windows a draw, the draw favours windows with many cells, and 67
