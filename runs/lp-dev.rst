@@ -241,6 +241,12 @@ detailed routing are ``lp-dev-1``'s, unchanged since; excerpts
   ``record`` 19 of 19
   (``lp-dev-7_signoff_pass.txt``).
 
+- DRC windows (finding F3): the release run's draw and ``--only drc
+  --seed N`` for N = 1 to 6, each with its own ``--out``, passed ``drc``
+  and read 185 of the die's 300 windows, the draws adding 60, 41, 28, 16,
+  15, 17 and 8 new ones (``lp-dev-7_drc_windows.txt``); 115 windows were
+  not read.
+
 Figures of lp-dev-5
 -------------------
 

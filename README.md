@@ -281,9 +281,12 @@ Open in release 1.2:
 - Findings: the GDS SHA-256 of 1.2 is the development build's
   (`handoff-1.2/gds.sha256`); DRC windows: sign-off reads 60 of the die's
   300 windows a draw, the draw favours windows with many cells, and 67
-  seeds on 1.1 read 250 of them; reading all 300 on 1.2 is estimated at 13
-  to 18 hours of draws and was not run (runs/drc_windows.py lists the
-  windows of a set of draws and fails while one is unread).
+  seeds on 1.1 read 250 of them. On the 1.2 layout (lp-dev-7) the release
+  run's draw and seeds 1 to 6 read 185 of the 300, every draw with `drc`
+  passed (`runs/lp-dev/lp-dev-7_drc_windows.txt`, from runs/drc_windows.py,
+  which lists the windows of a set of draws and fails while one is unread);
+  the other 115 were not read, and the seventh draw added 8. Reading all
+  300 is estimated at 13 to 18 hours of draws.
 
 ## Targets and results
 
