@@ -76,14 +76,16 @@ so ``scan_out[3]`` still gives what entered ``scan_in[3]`` true. The flush
 test passes on the 1.1 netlist with the 1.1 chain list: 8 chains, 8,029
 flops (*release-1.1*).
 
-Release 1.2 (in development)
-----------------------------
+Release 1.2
+-----------
 
 Release 1.2 is the 1.1 function implemented afresh for lower power (power
 plan of release 1.2). Its views are in ``handoff-1.2/`` and come from the
 development build ``lp-dev-7`` (commit bb81389, runs/lp-dev.rst); a
-figure marked *lp-dev-7* is that run's. The release run of 1.2 is open, so
-these views are not yet a release's. Between the 1.1 and the 1.2 views:
+figure marked *lp-dev-7* is that run's. The release run ``release-1.2``, a
+clean clone of commit 794294d with an empty build folder, rebuilt the same
+placed, routed and final databases and the same GDS, and its hand-off views
+equal these (sign-off's ``rebuilt``), so they are release 1.2's. Between the 1.1 and the 1.2 views:
 
 - the LEF is byte for byte 1.1's (outline, pins and straps);
 - the Liberty models have the same 285 pins and 427 timing groups at SS and
@@ -180,7 +182,9 @@ bb81389): ``ocmulgee_sdfec.gds.gz``
 ``084688fc65661dcbb78c2f61f5779f18fc8624b9ee6a78e0549462f6efc60d5d``,
 ``final.gds``
 ``58ba554b8f3f442da4082fc20dbefad2a6feb826216532a2d8e715026829e899``, in
-``handoff-1.2/gds.sha256``; ``make lp-handoff`` checks against them.
+``handoff-1.2/gds.sha256``; ``make lp-handoff`` checks against them. The
+release run ``release-1.2`` rebuilt these bytes from an empty folder, and
+1.0's and 1.1's in the same folder, each equal to its row above.
 
 The same digests stand in ``handoff/gds.sha256`` and
 ``handoff-1.1/gds.sha256``, one row each with the file and the run. ``make

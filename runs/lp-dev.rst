@@ -5,12 +5,14 @@ Release 1.2 is the 1.1 function implemented afresh for lower standard-cell
 power at full load (power plan of release 1.2). This record lists the
 trials and development builds that led to the flow of commit bb81389 and
 the configuration of commit b010f5c, and the figures of the last build,
-run ``lp-dev-7``, with those of ``lp-dev-5`` before it. The release run of 1.2 (a clean clone with an empty build folder that
-builds and signs off 1.0, 1.1 and 1.2) is open: a clean clone of commit
-22c895f built 1.0 (run ``release-1.2-a``, SIGNOFF PASS, GDS equal to
-release-1.0.1's) and then 1.1 in the same folder (run ``release-1.2-b``,
-SIGNOFF PASS with 31 checks, ``record`` 18 of 18, GDS equal to
-release-1.1's); 1.2 was not built there.
+run ``lp-dev-7``, with those of ``lp-dev-5`` before it. The release run
+``release-1.2`` (runs/release-1.2.rst), a clean clone of commit 794294d
+with an empty build folder, built and signed off 1.0, 1.1 and 1.2 there,
+and rebuilt lp-dev-7's databases and GDS byte for byte. An earlier,
+partial release run, a clean clone of commit 22c895f, built 1.0 (run
+``release-1.2-a``, SIGNOFF PASS, GDS equal to release-1.0.1's) and then
+1.1 in the same folder (run ``release-1.2-b``, SIGNOFF PASS with 31
+checks, ``record`` 18 of 18, GDS equal to release-1.1's), but not 1.2.
 
 Trials
 ------
@@ -241,11 +243,12 @@ detailed routing are ``lp-dev-1``'s, unchanged since; excerpts
   ``record`` 19 of 19
   (``lp-dev-7_signoff_pass.txt``).
 
-- DRC windows (finding F3): the release run's draw and ``--only drc
-  --seed N`` for N = 1 to 6, each with its own ``--out``, passed ``drc``
-  and read 185 of the die's 300 windows, the draws adding 60, 41, 28, 16,
-  15, 17 and 8 new ones (``lp-dev-7_drc_windows.txt``); 115 windows were
-  not read.
+- DRC windows (finding F3): the ``--release`` run's draw and ``--only drc
+  --seed N`` for N = 1 to 69, each with its own ``--out``, passed ``drc``
+  and read 255 of the die's 300 windows; the first seven draws added 60,
+  41, 28, 16, 15, 17 and 8 new ones, seeds 50 to 69 together 9
+  (``lp-dev-7_drc_windows.txt``). The 45 windows never read are 37 that
+  lie at least half over a macro and 8 on the east edge.
 
 Figures of lp-dev-5
 -------------------

@@ -17,3 +17,6 @@ lp-dev-6,bb81389,3,7_3_eco,60623,30.8,0,1.0,0,not run,27385.1,,release 1.2 devel
 lp-dev-7,bb81389 / b010f5c,3,final,60644,31.2,0,6.8,0,pass,27385.1,54.07,release 1.2 development build: second ECO round and final; signoff --record SIGNOFF PASS (30 checks) and --release SIGNOFF PASS with the macros at the requirements' power (b010f5c); full-load standard-cell power 28.236 mW; ir 1.381%
 release-1.2-a,22c895f,3,final,60796,64.7,0,5.8,0,pass,27385.1,54.55,1.0 in a clean clone of 22c895f with an empty build folder: make signoff SIGNOFF PASS (30 checks; record 18 of 18); GDS equal to release-1.0.1's (handoff-gds-check)
 release-1.2-b,22c895f,3,final,60824,64.9,0,6.0,0,pass,27385.1,54.56,1.1 in the release clone of 22c895f after release-1.2-a's 1.0 (empty folder): make eco1 eco1-checks eco1-reports eco1-handoff eco1-pictures; GDS equal to release-1.1's (handoff-gds-check); signoff eco1 SIGNOFF PASS (31 checks; record 18 of 18)
+release-1.2-1.0,794294d,3,final,60796,64.7,0,5.8,0,pass,27385.1,54.55,release run of 1.2: 1.0 in a clean clone of 794294d with an empty build folder: make signoff SIGNOFF PASS (30 checks; record 18 of 18); GDS equal to release-1.0.1's (handoff-gds-check)
+release-1.2-1.1,794294d,3,final,60824,64.9,0,6.0,0,pass,27385.1,54.56,release run of 1.2: 1.1 in the same clone and folder after 1.0: make eco1 eco1-checks eco1-reports eco1-handoff eco1-pictures; GDS equal to release-1.1's (handoff-gds-check); signoff eco1 SIGNOFF PASS (31 checks; record 18 of 18)
+release-1.2,794294d,3,final,60644,31.2,0,6.8,0,pass,27385.1,54.07,release run of 1.2 in the same clone and folder: make lp-cts lp-route lp then checks reports handoff; databases and GDS equal to lp-dev-7's; make lp-signoff SIGNOFF PASS (31 checks; record 19 of 19); --release SIGNOFF PASS (31 checks); --record SIGNOFF PASS (30 checks) and runs/signoff.csv unchanged

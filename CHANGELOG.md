@@ -1,13 +1,18 @@
 # Changelog
 
-## 1.2 (in development)
+## 1.2
 
-The 1.1 function implemented afresh for lower standard-cell power at full
-load, a drop-in for the 1.1 block (power plan of release 1.2,
-doc/power_plan.rst; README, Release 1.2). Development build `lp-dev-7`
+Version 1.2 is commit 794294d, signed off by run `release-1.2` (README,
+Release 1.2; runs/release-1.2.rst). The 1.1 function implemented afresh for
+lower standard-cell power at full load, a drop-in for the 1.1 block (power
+plan of release 1.2, doc/power_plan.rst). Development build `lp-dev-7`
 (commit bb81389, runs/lp-dev.rst): SIGNOFF PASS, recorded, and SIGNOFF
-PASS under `--release` with the configuration of commit b010f5c; the
-release run is open.
+PASS under `--release` with the configuration of commit b010f5c. The
+release run, a clean clone with an empty build folder, built 1.0, 1.1 and
+1.2 and rebuilt each one's GDS byte for byte.
+
+- DRC windows of the 1.2 GDS: 70 draws read 255 of the die's 300 windows,
+  `drc` passing in each (`runs/lp-dev/lp-dev-7_drc_windows.txt`).
 
 - Power plan: the breakdown of 1.1's power by function, clock-network part,
   level and unit (`flow/power/power_breakdown.tcl`, `.py`, and its

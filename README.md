@@ -11,15 +11,16 @@ Release 1.1 adds status bit 7, `parked_input`, as an ECO on the routed 1.0
 database and is signed off: SIGNOFF PASS under its own configuration
 (Release 1.1 below, run `release-1.1`).
 
-Release 1.2, the 1.1 function implemented afresh for lower power, is in
-development: its development build `lp-dev-7` (commit bb81389) draws
-28.24 mW of standard-cell power at full load against 1.1's 33.96 mW
-(-16.8%), sign-off's power goal passes (28.50 mW against 30.81 mW over the
-full-load window), every target of the specification holds with the
-release's margins, and `signoff run signoff/ocmulgee_sdfec_lp.toml` ends
-SIGNOFF PASS, recorded, and SIGNOFF PASS under `--release` (Release 1.2
-below). Its release run, a clean clone that builds 1.0, 1.1 and 1.2 from
-an empty folder, is open.
+Release 1.2, the 1.1 function implemented afresh for lower power, is
+**signed off and released**: version 1.2 is commit 794294d. Its release run
+`release-1.2`, a clean clone of that commit with an empty build folder,
+built and signed off 1.0, 1.1 and 1.2 (Release 1.2 below): 1.2's
+`signoff run signoff/ocmulgee_sdfec_lp.toml` ended SIGNOFF PASS, also under
+`--release`, and its GDS equals the development build `lp-dev-7`'s, whose
+figures it repeats. Its standard-cell power at full load is 28.24 mW
+against 1.1's 33.96 mW (-16.8%), sign-off's power goal passes (28.50 mW
+against 30.81 mW over the full-load window), and every target of the
+specification holds with the release's margins.
 
 The design is **signed off and released as version 1.0** (commit 2cf326a),
 with the hand-off views written in a fixed order since **release 1.0.1**
@@ -194,7 +195,7 @@ its excerpts are in `runs/release-1.1/`.
 | power at full load | (figure) | 47.35 mW | 47.36 mW | |
 | placed cells | (estimate) | 60,796 | 60,824 | |
 
-## Release 1.2 (in development)
+## Release 1.2
 
 Release 1.2 is the 1.1 function (the 1.0 RTL with the `parked_input`
 patch, the 1.1 bench and vectors) implemented afresh for lower
@@ -231,6 +232,34 @@ wrote the configuration's 17 figures to `runs/signoff.csv`, and `--release
 --out build/signoff-lp7b-release` ended SIGNOFF PASS with 31 checks passed, `record` 19 of 19
 (`runs/lp-dev/lp-dev-7_signoff_pass.txt`).
 
+Run `release-1.2` (runs/release-1.2.rst, excerpts in `runs/release-1.2/`)
+is the release run: a clean clone of commit 794294d with an empty build
+folder. Two chains ran side by side on 8 threads, one detailed routing at a
+time:
+
+- 1.0: `make signoff` ended SIGNOFF PASS with 30 checks passed, `record`
+  18 of 18, and its GDS equals run release-1.0.1's (`make
+  handoff-gds-check`: `.gz` 1c6230dc..., GDS 3818774e...).
+- 1.1, in the same folder after 1.0: `make eco1 eco1-checks eco1-reports
+  eco1-handoff eco1-pictures`, its GDS equal to run release-1.1's (`.gz`
+  1d30e671..., GDS fa101ead...), then `signoff run
+  signoff/ocmulgee_sdfec_eco1.toml` SIGNOFF PASS with 31 checks passed,
+  `record` 18 of 18.
+- 1.2: `make lp-cts`, `make lp-route`, `make lp`, `make lp-macro-views
+  lp-checks lp-pictures`, then after 1.1 `make lp-reports lp-handoff`
+  (about 110 minutes of its own from the empty folder to the GDS). Its
+  placed, tree and routed databases and its GDS are byte for byte
+  lp-dev-7's (`.gz` 084688fc..., GDS 58ba554b..., `make lp-handoff`
+  checks them against `handoff-1.2/gds.sha256`). `make lp-signoff`
+  and `signoff run signoff/ocmulgee_sdfec_lp.toml --release` each ended
+  SIGNOFF PASS with 31 checks passed (`rebuilt` 5 of 5, `frozen` 4 of 4,
+  `goals` 4 of 4, `record` 19 of 19), and `--record`, in a run of its
+  own, SIGNOFF PASS with 30 checks, writing a `runs/signoff.csv` equal to
+  the committed one (`runs/release-1.2/`).
+
+So every 1.2 figure below is lp-dev-7's and the release run's alike; the
+tables name lp-dev-7, whose record (runs/lp-dev.rst) holds the reports.
+
 ![Routed layout, development build lp-dev-7](runs/lp-dev/lp-dev-7_final_routed.png)
 
 | target | requirement | 1.1 (release-1.1) | 1.2 (lp-dev-7) | state |
@@ -264,29 +293,22 @@ Open in release 1.2:
   layout on the same grid 2.82%, at the row engine's register files.
   Releases 1.0 and 1.1 were signed off with the views' power over the whole
   workload run (1.50%, 1.57%), and their configurations stay so.
-- The release run: a clean clone with an empty build folder that builds
-  and signs off 1.0, 1.1 and 1.2. Done so far: 1.0 from an empty folder in
-  a clean clone of commit 22c895f (run `release-1.2-a`), `make signoff`
-  SIGNOFF PASS with 30 checks, `record` 18 of 18, and its GDS equal to run
-  release-1.0.1's (`make handoff-gds-check`). Then 1.1 in the same clone
-  and folder (run `release-1.2-b`): `make eco1 eco1-checks eco1-reports
-  eco1-handoff eco1-pictures`, its GDS equal to run release-1.1's (`.gz`
-  1d30e671..., GDS fa101ead...), and `signoff run
-  signoff/ocmulgee_sdfec_eco1.toml` SIGNOFF PASS with 31 checks, `record`
-  18 of 18. The 1.0 and 1.1 configurations, limits, RTL and benches are
-  unchanged since that commit. 1.2 was not built from an empty folder:
-  that takes about three and a half hours, and the machine holds one
-  detailed routing at a time, so the development build's routings came
-  first.
-- Findings: the GDS SHA-256 of 1.2 is the development build's
-  (`handoff-1.2/gds.sha256`); DRC windows: sign-off reads 60 of the die's
-  300 windows a draw, the draw favours windows with many cells, and 67
-  seeds on 1.1 read 250 of them. On the 1.2 layout (lp-dev-7) the release
-  run's draw and seeds 1 to 6 read 185 of the 300, every draw with `drc`
-  passed (`runs/lp-dev/lp-dev-7_drc_windows.txt`, from runs/drc_windows.py,
-  which lists the windows of a set of draws and fails while one is unread);
-  the other 115 were not read, and the seventh draw added 8. Reading all
-  300 is estimated at 13 to 18 hours of draws.
+- Weaknesses: the clock trim, the leaf split and the second ECO round were
+  set from this layout's figures (the 60 ps slew bound at SS, the 22 and
+  30 ps trim bounds), and the 10 ps of extra hold margin on the stream and
+  scan inputs covers the 6.2 ps by which the flow's and sign-off's port
+  reference registers differed here (review row L8), not a bound on it.
+- DRC windows (finding F3): sign-off reads 60 of the die's 300 windows a
+  draw and favours windows with many cells. On the 1.2 GDS, the draw of
+  lp-dev-7's `--release` run and seeds 1 to 69 (`--only drc --seed N`,
+  each with its own `--out`) read 255 of the 300, and `drc` passed in
+  every draw (`runs/lp-dev/lp-dev-7_drc_windows.txt`, from
+  runs/drc_windows.py, which lists the windows of each draw and fails while
+  one is unread). 45 were never read: 37 lie at least half over a macro
+  (the four 256x128 banks and the row engine's register files), where a
+  window holds few cells, and 8 on the east edge (columns 18 and 19). The
+  last 20 draws (seeds 50 to 69) added 9 windows, so reading all 300 by
+  draws is not in reach in a session; it stays open.
 
 ## Targets and results
 
@@ -512,9 +534,28 @@ Open in release 1.1:
 - Closed since: the cell-count report now classifies cells by function
   and runs on 1.1 (60,824 placed cells), and `handoff-1.1/idle_power.txt`
   names its database relative to the project's root.
-- The 1.1 layout was built once, in the release clone (run `release-1.1`);
-  a second build in an empty folder, which would show that 1.1's views
-  repeat byte for byte as 1.0's do, was not run.
+- Closed since: the 1.1 layout was built again from an empty folder, in
+  the release runs of 1.2 (`release-1.2-b`, and `release-1.2` at commit
+  794294d), and its GDS repeated byte for byte both times.
+
+Closed in release 1.2:
+
+- standard-cell power at full load 28.24 mW, -16.8% against 1.1, with every
+  target held and the same outline, pins and LEF (Release 1.2); the power
+  plan with 1.1's breakdown and the measured savings (doc/power_plan.rst);
+- the sign-off configuration `signoff/ocmulgee_sdfec_lp.toml` with its
+  full-load `[power]` window and goal: SIGNOFF PASS, recorded, and under
+  `--release`, in the development build and again in the release run;
+- the release run `release-1.2`: 1.0, 1.1 and 1.2 built and signed off in a
+  clean clone with an empty build folder, each GDS equal to its recorded
+  digest;
+- hand-off reports name files relative to the project's root; the
+  cell-count report classifies by function and runs on 1.0, 1.1 and 1.2;
+  GDS and netlists are no longer committed, with each GDS's SHA-256 in the
+  hand-off notes; `make handoff` writes the SPEF.
+
+Open in release 1.2: see Release 1.2 (the static drop at the macros'
+Liberty power, and the DRC windows that no draw read).
 
 Open:
 
