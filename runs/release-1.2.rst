@@ -147,7 +147,10 @@ clone's tracked files were unchanged after it (``git status`` empty): the
 ``runs/signoff.csv`` that it wrote equals the committed one
 (``release-1.2/release-1.2_record_diff.txt``).
 
-So the 1.2 figures of the README and of runs/lp-dev.rst, which name
-lp-dev-7, are this run's too. The sign-off lines and the GDS checks of the
+The own reports of the run (utilization, clock skew, SLVT share, slice
+placement, cell count) are byte for byte lp-dev-7's, and its idle-power
+report differs in one line, the checksum of the parasitics file, which
+carries its date. So the 1.2 figures of the README and of runs/lp-dev.rst,
+which name lp-dev-7, are this run's too. The sign-off lines and the GDS checks of the
 three configurations are in ``release-1.2/`` (``README.rst`` says how they
 were taken).
