@@ -6,13 +6,15 @@ SIGNOFF_CONFIG := signoff/ocmulgee_sdfec.toml
 .PHONY: test model-test vectors-check unit-test signoff-ci signoff-early model signoff signoff-record
 
 # The CI test command
-test: model-test vectors-check unit-test reset4-test reset4-test-broken signoff-ci tie-check tie-check-selftest place-check signoff-early floorplan-check scan-test power-sources-check reports-selftest liberty-order-test eco1-sources signoff-eco1-ci signoff-lp-ci
+test: model-test vectors-check unit-test reset4-test reset4-test-broken signoff-ci tie-check tie-check-selftest place-check signoff-early floorplan-check scan-test power-sources-check reports-selftest liberty-order-test eco1-sources signoff-eco1-ci signoff-lp-ci signoff-r13-ci ring-reset-test ring-reset-test-broken
 
 model-test:
 	$(PYTHON) -m pytest -q model/tests
 
 vectors-check:
 	$(PYTHON) model/gen_vectors.py --check
+	$(PYTHON) model/gen_vectors.py --version 1.1 --check
+	$(PYTHON) model/gen_vectors.py --version 1.3 --check
 
 unit-test:
 	bash tb/unit/run_unit_front.sh
@@ -46,6 +48,7 @@ include flow/handoff.mk
 include eco/eco1.mk
 include eco/eco1_flow.mk
 include flow/lp.mk
+include flow/r13.mk
 
 # The report self-test reads the floorplan and placed databases
 reports-selftest: place
@@ -61,6 +64,17 @@ scan-test-broken: scan
 
 scan-test-final: final
 	SCAN_BUILD_DIR=build/scan-final tb/scan/run_scan_flush.sh $(FLOW_OUT)/final.v $(FLOW_OUT)/reports/5_scan_chains.txt
+
+# Resets during a ring update against the model's rule, on the sources of
+# releases 1.2 and 1.3 (the 1.1 function's ring), and the test's failure on
+# broken inputs
+.PHONY: ring-reset-test ring-reset-test-broken
+ring-reset-test: eco1-sources r13-sources
+	bash tb/ring_reset/run_ring_reset.sh $(ECO1_FILE_LIST)
+	bash tb/ring_reset/run_ring_reset.sh $(R13_FILE_LIST)
+
+ring-reset-test-broken: eco1-sources
+	bash tb/ring_reset/run_ring_reset_broken.sh $(ECO1_FILE_LIST)
 
 # Four-state reset simulation of the RTL (Icarus), and its failure on broken copies
 .PHONY: reset4-test reset4-test-broken

@@ -144,6 +144,126 @@ with ``in_valid`` low or without ``park``, the cycles around a clear and
 around both edges of ``park``, the clear by a read, by a write with ``clear``
 and by reset, and the same output as 1.0 with ``version="1.0"``.
 
+Release 1.3 vectors
+-------------------
+
+Release 1.3 changes what an abort gives up (Reference model, Release 1.3).
+An abort that keeps the bank phase drops only the block cut short, and the blocks
+received whole drain as at a stream end. Before, the cut at one stage made the
+next stage abort in turn, and a lane of three stages lost most of its pending
+blocks. The 1.3 vectors are in ``tests/cases/v1_3/``, written by ``python3
+model/gen_vectors.py --version 1.3`` and compared byte for byte by ``--check
+--version 1.3``. Nine of the ten 1.1 cases are kept as they are.
+
+``malformed`` keeps the 1.1 stimulus, whose expected output grows from 314 to
+526 words because its aborts now let whole blocks out. Four parts follow it, at
+the edges of a drop. With nothing else pending, a drop at these edges changes only
+the status, so each part ends with a ring read of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ring read
+   * - the 1.1 case
+     - 1f
+   * - a lone block with ``in_valid`` low at word 40 (cycle t), then an
+       ``in_sob`` at a new phase in t + 5
+     - 1d, with ``bad_phase``
+   * - the same with the ``in_sob`` in t + 6
+     - 19, without ``bad_phase``
+   * - a lone block with ``in_valid`` low at word 119, so that diagonal (n, 0)
+       would read its last chunk in t + 2. The block is one of a longer stream,
+       sent alone, so the diagonal reads known zeros in place of its history and
+       fails.
+     - 01, the diagonal not decoded
+   * - the same block with ``in_valid`` low at word 120, last read in t + 1
+     - 21, the diagonal decoded, with ``decode_fail``
+
+One case is new, ``keep_whole``, run as ``+test=keep_whole
++cases=tests/cases/v1_3``. Sign-off takes at most 12 bench runs, so the case
+holds two parts in one run of 21,131 stimulus lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - stimulus
+     - checked
+   * - random, from line 0
+     - A lone block dropped, then an ``in_sob`` at a new phase 6 to 9 cycles
+       later, whose block is dropped too and followed by an ``in_sob`` at a new
+       phase 1 to 5 cycles later. Then 13 seeded scenes at 9.0 dB: ``in_valid``
+       low inside a block, ``in_sob`` inside a block at the stream's phase and at
+       another, valid words without ``in_sob``, gaps off the phase and stream
+       ends.
+     - 18 drops, 15 of them with whole blocks pending, 6 of a stream's first
+       block, 6 followed within 4 cycles by an ``in_sob`` at the same phase and 3
+       back to back. A phase abort within ``t + 5`` of a drop with only the
+       dropped block pending, and a new stream at a new phase after ``t + 5``
+       without one.
+   * - upstream, from line 3,326
+     - The output of a 1.1 stage (5.0 dB at its input) after six events there,
+       148 idle cycles apart: ``in_valid`` low at block 20 word 57 of 30 blocks
+       with the rest of the block sent without ``in_sob``, ``in_sob`` inside
+       block 12 at word 80, a valid word without ``in_sob`` after block 11, a gap
+       of 79 after block 11, a reset of 60 cycles from block 12 word 7, and
+       ``park`` set at block 12 word 40.
+     - All 47 whole blocks that arrive leave the stage whole, 1,093 cycles later.
+       A 1.1 stage sends 10 of them.
+
+The generator counts the drop cases in the 1.3 model's run and stops when one is
+missing, and it checks that every whole block of the upstream part comes out.
+The 1.3 RTL passes the run. The 1.2 RTL fails it at cycle 3,446, where the first
+whole block kept after a drop should start, and passes the same stimulus against
+the 1.1 model's output, so the case tells the two functions apart.
+
+The model's tests (``model/tests/test_keep_whole.py``) chain three stages for
+each event at stage 1. Stage k + 1 takes stage k's output alone, so a reset or a
+park acts on stage 1 only. With 30 blocks at 5.0 dB into stage 1 and word 0 of
+block b at a + 128 b, the whole blocks sent by stages 1, 2 and 3 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event at stage 1
+     - 1.1
+     - 1.3
+   * - ``in_valid`` low only at a + 2,617 (block 20, word 57), words 58 to 127
+       without ``in_sob``, block 21 at a + 2,688
+     - 20, 12, 9
+     - 29, 29, 29
+   * - ``in_sob`` inside block 20 at word 80, blocks 21 to 29 from there
+     - 21, 12, 9
+     - 29, 29, 29
+   * - 12 blocks, 723 idle cycles, a valid word without ``in_sob``, 1,600 idle
+       cycles, 8 blocks
+     - 17, 8, 8
+     - 20, 20, 20
+   * - 20 blocks, a gap of 79, 10 blocks at a new phase
+     - 22, 13, 10
+     - 22, 22, 22
+   * - 21 blocks, a reset of 60 cycles from block 20 word 7, while block 11 is
+       sent
+     - 11, 3, 0
+     - 11, 11, 11
+   * - the same reset from block 20 word 68, where block 11's output ends
+     - 12, 12, 12
+     - 12, 12, 12
+   * - ``park`` set at block 20 word 40, cleared 200 cycles after the block,
+       blocks 21 to 29
+     - 20, 12, 9
+     - 29, 29, 29
+
+At 1.3 every block that stage 1 sends whole leaves stage 3 whole, 2,186 cycles
+later. The same file tests the rule itself: a dropped block sends no word and the
+next block takes its place, the whole blocks' words equal those of a stream end
+for each abort that keeps the phase, an ``in_sob`` at another phase after a gap
+or inside a block cancels as in 1.1, the abort status bits equal 1.1's, an
+``in_sob`` at a new phase 1 to 5 cycles after a drop is a phase abort while one 6
+to 9 cycles after it is not, and a diagonal of the dropped block is decoded when
+its last chunk is read by t + 1.
+
 Scan chain flush test
 ---------------------
 
@@ -217,6 +337,98 @@ keeps its tables as flat vectors and those loops as generate loops; the
 change was proved equal to the earlier RTL by Yosys equivalence of both
 flattened designs (17,998 points at NLRP 3) and leaves every register name
 as it was.
+
+Reset during a ring update
+--------------------------
+
+The ring update's round trip is the stage's only transfer between the two
+clocks. The ring's request toggle crosses into the core through a two-flop
+synchronizer, and the core's acknowledge toggle comes back through another.
+Neither synchronizer has a reset, so both rely on the toggle behind them being
+reset in time. ``tb/ring_reset/run_ring_reset.sh FILE_LIST`` builds the RTL of
+one file list with Verilator and starts the shortest reset in each ``clk``
+cycle of one round trip, 64 runs in one simulation.
+
+- ``clk`` rises at ``m + 0.5`` ns and ``ring_clk`` at ``4.25 + 20k`` ns, so
+  every update edge (the rising ``ring_clk`` edge that samples ``ring_upd``)
+  has the same ``clk`` phase.
+- Before each reset, one valid word outside a block sets ``bad_sob``, and the
+  host shifts in a write of a configuration that differs from the reset one
+  and from the one in force, and raises ``ring_upd``.
+- ``rst_n`` falls on a falling ``clk`` edge, 0.25 ns before the update edge in
+  run 0 and 1 ns later in each further run, up to 62.75 ns after it in run
+  63. It stays low for 60 ns, which the testbench checks as 60 ``clk`` edges
+  and 3 ``ring_clk`` edges.
+- After the reset the host sends a read, then one valid word outside a block,
+  a write of a new configuration with ``clear`` and a final read.
+
+The model (``model/sdfec/ring_reset.py``) decides where the cut update lands.
+The core loads the write at the third ``clk`` edge after the update edge
+(2.25 ns), and SR takes the reply at the third ``ring_clk`` edge (60 ns). A
+reset before the load loses the write, and a reset after it finds the write
+in force.
+
+.. list-table::
+   :header-rows: 1
+
+   * - runs
+     - reset after the update edge
+     - the cut write
+   * - 0 to 2
+     - -0.25 to 1.75 ns
+     - lost
+   * - 3 to 60
+     - 2.75 to 59.75 ns
+     - loaded in the core, reply not in SR
+   * - 61 to 63
+     - 60.75 to 62.75 ns
+     - loaded, reply in SR
+
+Just before ``rst_n`` falls, the testbench compares the configuration in
+force, SR and the sticky status with the model's. No update lands after the
+reset. The request toggle is reset at the first ``ring_clk`` edge in reset and
+the acknowledge toggle at the first ``clk`` edge, and each synchronizer holds
+the reset value two edges of its own clock later, long before its domain
+leaves reset. The frames after the reset are therefore the same in every
+run: the first frame out is 0, the read returns status 0 and the reset
+configuration (0x00006868), the write returns ``bad_sob`` with the new
+configuration, and the final read shows the status cleared.
+
+The expected values come from ``model/gen_ring_reset_cases.py``, which writes
+``tests/cases/ring_reset/ring_reset.cases`` with random configurations from a
+fixed seed; ``--check`` compares the committed file. The test runs on the
+release 1.2 sources (``build/eco1/src/rtl/sdfec_files.f``) and on the release
+1.3 sources (``build/r13/src/rtl/sdfec_files.f``), whose ring RTL is the
+same. Each passes all 64 runs, in about 20 s of build and 1 s of simulation.
+The testbench's ``reset`` run also resets the stage at 70 offsets after an
+update, and checks the first frame after each reset.
+
+``tb/ring_reset/run_ring_reset_broken.sh FILE_LIST`` shows the test failing,
+and passes only if every broken input fails for its reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - broken input
+     - runs that fail
+   * - a cases file that expects the configuration from before the write in
+       run 3, as a rule with the load one cycle later would
+     - 3
+   * - a cases file with one bit of run 30's final read changed
+     - 30
+   * - an RTL copy in which ``request_seen_q``, the flop behind the core's
+       request synchronizer, keeps its value through the reset
+     - 1 and 2
+   * - an RTL copy in which ``acknowledge_seen_q``, the flop behind the
+       ring's acknowledge synchronizer, keeps its value through the reset
+     - 1 to 60
+   * - no cases file
+     - the test stops before the build
+
+In both RTL copies the flop still holds the old toggle value after the reset,
+so the domain sees a change that no update made, and SR is loaded unasked.
+This happens only when the reset comes before the flop has followed the cut
+update's toggle, which is why the request fault shows in two runs alone.
 
 Idle power
 ----------

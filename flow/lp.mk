@@ -4,13 +4,18 @@
 # with the release's block files (flow/block_lp: release 1.0's set-up and
 # floorplan, its own clock tree) and its own tree and tree-repair scripts.
 
-LP_OUT := build/lp
+# Release 1.3 runs the same rules on its own sources and folders (flow/r13.mk),
+# which set the variables below that are given with ?=.
+LP_OUT ?= build/lp
+LP_FILE_LIST ?= $(ECO1_FILE_LIST)
+LP_SOURCES ?= eco1-sources
+LP_RELEASE ?= 1.2
 LP_FLOW := $(LP_OUT)/flow
 LP_BLOCK := flow/block_lp
 LP_SETUP := $(LP_BLOCK)/setup.tcl
 # The release's block files source release 1.0's, so both are stage inputs
 LP_STAGE_VARS = FLOW_OUT=$(LP_FLOW) FLOW_BLOCK=$(LP_BLOCK) FLOW_SETUP=$(LP_SETUP) FLOW_THREADS=$(FLOW_THREADS) \
-  RTL_FILE_LIST=$(ECO1_FILE_LIST) \
+  RTL_FILE_LIST=$(LP_FILE_LIST) \
   OPENROAD_COMMON="$(FLOW_LIB_DIR)/flow.tcl $(FLOW_LIB_DIR)/reports.tcl $(LP_SETUP) $(FLOW_BLOCK)/setup.tcl" \
   BLOCK_FLOORPLAN="$(LP_BLOCK)/floorplan.tcl $(FLOW_BLOCK)/floorplan.tcl" \
   BLOCK_CLOCK="$(LP_BLOCK)/clock.tcl $(FLOW_BLOCK)/clock.tcl" \
@@ -21,11 +26,11 @@ LP_STAGE_VARS = FLOW_OUT=$(LP_FLOW) FLOW_BLOCK=$(LP_BLOCK) FLOW_SETUP=$(LP_SETUP
 .PHONY: lp-synth lp-place lp-tree lp-cts lp-route
 
 # The flow's stages, each as make rebuilds it
-lp-synth lp-place lp-tree lp-cts lp-route: lp-%: eco1-sources
+lp-synth lp-place lp-tree lp-cts lp-global-route lp-route: lp-%: $(LP_SOURCES)
 	$(MAKE) --no-print-directory $* $(LP_STAGE_VARS)
 
 LP_ENV = $(FLOW_ENV) FLOW_OUT=$(LP_FLOW) FLOW_LIB=$(LP_FLOW)/lib FLOW_BLOCK=$(LP_BLOCK) FLOW_SETUP=$(LP_SETUP) \
-  RTL_FILE_LIST=$(ECO1_FILE_LIST)
+  RTL_FILE_LIST=$(LP_FILE_LIST)
 LP_OPENROAD = env $(LP_ENV) openroad -threads $(FLOW_THREADS) -no_init -exit
 # The flavour and ECO stages time the stream inputs' hold with 10 ps more
 # margin (the file says why)
@@ -40,7 +45,7 @@ LP_ECO2_ENV = $(LP_ENV) FLOW_SDC=$(LP_ECO2_SDC)
 # found no access point for lost their wires
 LP_ECO_TRIES := 4
 # Pins known to have no access point in the ECO's routing of this layout
-LP_ACCESS_PINS := $(LP_BLOCK)/access_pins.txt
+LP_ACCESS_PINS ?= $(LP_BLOCK)/access_pins.txt
 LP_BLOCK_FILES = $(LP_BLOCK)/setup.tcl $(FLOW_BLOCK)/setup.tcl $(LP_BLOCK)/floorplan.tcl $(FLOW_BLOCK)/floorplan.tcl \
   $(LP_BLOCK)/clock.tcl $(FLOW_BLOCK)/clock.tcl $(LP_BLOCK)/eco.tcl $(FLOW_BLOCK)/eco.tcl $(LP_BLOCK)/power.tcl
 LP_FLAVOUR_FILES = $(FLOW_LIB_DIR)/flavour_stage.tcl $(FLOW_LIB_DIR)/flavour_swap.tcl $(FLOW_LIB_DIR)/access_nets.tcl \
@@ -207,19 +212,19 @@ endef
 lp-power-breakdown:
 	$(call lp_breakdown,1.1,$(ECO1_OUT)/power,full)
 	$(call lp_breakdown,1.1,$(ECO1_OUT)/power,idle)
-	$(call lp_breakdown,1.2,$(LP_OUT)/power,full)
-	$(call lp_breakdown,1.2,$(LP_OUT)/power,idle)
+	$(call lp_breakdown,$(LP_RELEASE),$(LP_OUT)/power,full)
+	$(call lp_breakdown,$(LP_RELEASE),$(LP_OUT)/power,idle)
 	$(PYTHON) flow/power/power_breakdown.py --report $(LP_BREAKDOWN).txt \
 	  1.1:$(LP_BREAKDOWN)/1.1_full.tsv:$(LP_BREAKDOWN)/1.1_idle.tsv \
-	  1.2:$(LP_BREAKDOWN)/1.2_full.tsv:$(LP_BREAKDOWN)/1.2_idle.tsv
+	  $(LP_RELEASE):$(LP_BREAKDOWN)/$(LP_RELEASE)_full.tsv:$(LP_BREAKDOWN)/$(LP_RELEASE)_idle.tsv
 
 # The breakdown must fail on a cell list with a line it cannot read
 .PHONY: lp-power-breakdown-selftest
 lp-power-breakdown-selftest:
-	@head -100 $(LP_BREAKDOWN)/1.2_full.tsv > $(LP_BREAKDOWN)/selftest_bad.tsv
+	@head -100 $(LP_BREAKDOWN)/$(LP_RELEASE)_full.tsv > $(LP_BREAKDOWN)/selftest_bad.tsv
 	@printf 'selftest_cell\tBUFx2_ASAP7_75t_L\tlogic\tnone\t0\ttop_level\t0.1\t0.1\t0\t0.2\n' >> $(LP_BREAKDOWN)/selftest_bad.tsv
 	@if $(PYTHON) flow/power/power_breakdown.py --report $(LP_BREAKDOWN)/selftest.txt \
-	    bad:$(LP_BREAKDOWN)/selftest_bad.tsv:$(LP_BREAKDOWN)/1.2_idle.tsv > $(LP_BREAKDOWN)/selftest.log 2>&1; then \
+	    bad:$(LP_BREAKDOWN)/selftest_bad.tsv:$(LP_BREAKDOWN)/$(LP_RELEASE)_idle.tsv > $(LP_BREAKDOWN)/selftest.log 2>&1; then \
 	  echo "power breakdown selftest: a list with an unreadable level passed"; exit 1; fi
 	@grep -q "line 101 unparsed" $(LP_BREAKDOWN)/selftest.log || { cat $(LP_BREAKDOWN)/selftest.log; exit 1; }
 	@echo "power breakdown selftest: $$(cat $(LP_BREAKDOWN)/selftest.log)"
@@ -227,7 +232,7 @@ lp-power-breakdown-selftest:
 # Hand-off views of 1.2, as the 1.0 and 1.1 views are made; the GDS must
 # equal the one in handoff-1.2/gds.sha256, the development build's
 LP_HANDOFF := $(LP_OUT)/handoff
-LP_HANDOFF_COMMITTED := handoff-1.2
+LP_HANDOFF_COMMITTED ?= handoff-1.2
 LP_HANDOFF_VARS = FLOW_OUT=$(LP_FLOW) FLOW_LIB=$(LP_FLOW)/lib FLOW_SETUP=$(LP_SETUP) FLOW_BLOCK=$(LP_BLOCK) \
   HANDOFF_OUT=$(LP_HANDOFF) HANDOFF_WORK=$(LP_HANDOFF)-work HANDOFF_RUN=lp \
   HANDOFF_IDLE_POWER_SOURCE=$(abspath $(LP_REPORTS))/idle_power.txt \
@@ -249,7 +254,8 @@ lp-pictures: lp
 
 # The 1.2 sign-off, after every 1.2 step above and 1.1's final database,
 # which [frozen] compares the pins and outline with
-LP_SIGNOFF_CONFIG := signoff/ocmulgee_sdfec_lp.toml
+LP_SIGNOFF_CONFIG ?= signoff/ocmulgee_sdfec_lp.toml
+LP_SIGNOFF_RELEASE_OUT ?= build/signoff-lp-release
 
 lp-signoff: eco1 lp lp-checks lp-reports lp-handoff lp-macro-views
 	signoff run $(LP_SIGNOFF_CONFIG)
@@ -258,7 +264,7 @@ lp-signoff-record: eco1 lp lp-checks lp-reports lp-handoff lp-macro-views
 	signoff run $(LP_SIGNOFF_CONFIG) --record
 
 lp-signoff-release: eco1 lp lp-checks lp-reports lp-handoff lp-macro-views
-	signoff run $(LP_SIGNOFF_CONFIG) --release --out build/signoff-lp-release
+	signoff run $(LP_SIGNOFF_CONFIG) --release --out $(LP_SIGNOFF_RELEASE_OUT)
 
 # Macro views of the 1.2 configuration: the kit's Liberty without internal
 # power, since it takes the macros' power from the requirements

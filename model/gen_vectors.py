@@ -16,10 +16,11 @@ from sdfec.bench_clocks import BenchClocks  # noqa: E402
 from sdfec.stim import expect_text, format_line, stim_text  # noqa: E402
 
 CASES_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
-VERSION_DIRECTORY = {"1.0": CASES_DIRECTORY, "1.1": os.path.join(CASES_DIRECTORY, "v1_1")}
+VERSION_DIRECTORY = {"1.0": CASES_DIRECTORY, "1.1": os.path.join(CASES_DIRECTORY, "v1_1"),
+                     "1.3": os.path.join(CASES_DIRECTORY, "v1_3")}
 
 # Status bits that a ring line's expected status carries; busy (bit 6) is the bench's.
-STATUS_MASK = {"1.0": 0x3F, "1.1": 0xBF}
+STATUS_MASK = {"1.0": 0x3F, "1.1": 0xBF, "1.3": 0xBF}
 NLRP = 3
 SEED = 20240
 
@@ -364,7 +365,7 @@ def case_restart(rng):
                "then after the drain 3 blocks at a new phase"]
 
 
-def case_malformed(rng):
+def case_malformed(rng, phase_window=False):
     b = Builder()
     ebn0 = 9.0
 
@@ -400,9 +401,65 @@ def case_malformed(rng):
     assert b.cycle % 4 != b.last_start % 4
     words = noisy_words(rng, 2, ebn0)
     b.blocks(words)
+    comments = ["valid low inside a block, in_sob inside a block, a valid word without in_sob,",
+                "a gap of 105, in_sob at a new phase during the drain; each followed by a new stream"]
+    if phase_window:
+        drop_edge_probes(b, rng, ebn0)
+        comments += DROP_EDGE_TEXT
     b.final_read()
-    return b, ["valid low inside a block, in_sob inside a block, a valid word without in_sob,",
-               "a gap of 105, in_sob at a new phase during the drain; each followed by a new stream"]
+    return b, comments
+
+
+# Edges of a drop in 1.3, each ended by a ring read of its own, since with nothing
+# else pending they change only the status. A dropped block counts as pending for
+# the phase rule up to t + 5. A diagonal of the dropped block whose last chunk is
+# read in t + 1 is decoded, and one whose last chunk is read in t + 2 is not; its
+# block is picked so that the diagonal fails, which only the status shows.
+PHASE_WINDOW_WORD = 40
+DIAGONAL_EDGE_WORDS = (119, 120)
+DIAGONAL_DECIDED = 300
+DROP_EDGE_TEXT = ["release 1.3, each part after a ring read: a lone block with in_valid low at word 40 (cycle t)",
+                  "and an in_sob at a new phase in t + 5 (bad_phase); the same with the in_sob in t + 6 (no",
+                  "bad_phase); a lone block whose diagonal (n, 0) fails, with in_valid low at word 119 (last read",
+                  "of that diagonal in t + 2: not decoded) and at word 120 (in t + 1: decode_fail)"]
+
+
+def drop_edge_probes(b, rng, ebn0):
+    for delay in (5, 6):
+        b.drain()
+        b.idle(1)
+        b.ring_read()
+        b.idle(stage.RING_QUIET)
+        b.block(noisy_words(rng, 1, ebn0)[0], 0, PHASE_WINDOW_WORD)
+        assert (PHASE_WINDOW_WORD + delay) % 4
+        b.idle(delay)
+        b.block(noisy_words(rng, 1, ebn0)[0])
+
+    failing = failing_first_diagonal(rng, ebn0)
+    b.drain()
+    for word in DIAGONAL_EDGE_WORDS:
+        b.idle(1)
+        b.ring_read()
+        b.idle(stage.RING_QUIET)
+        b.block(failing, 0, word)
+        b.idle(DIAGONAL_DECIDED)
+
+
+def first_diagonal_fails(words, word):
+    probe = Builder()
+    probe.block(words, 0, word)
+    probe.idle(DIAGONAL_DECIDED)
+    result = stage.run(probe.lines, NLRP, version="1.3")
+    return any(bit == stage.DECODE_FAIL for _, bit in result.events)
+
+
+def failing_first_diagonal(rng, ebn0):
+    """A block of a stream, sent alone: its diagonal (n, 0) reads known zeros in place
+    of the history that its parity was set for. The first whose diagonal fails."""
+    for words in noisy_words(rng, 100, ebn0)[6:]:
+        if [first_diagonal_fails(words, word) for word in DIAGONAL_EDGE_WORDS] == [False, True]:
+            return words
+    raise AssertionError("no block whose diagonal (n, 0) fails")
 
 
 def case_ring(rng):
@@ -563,6 +620,330 @@ def case_decode(rng):
                "with smaller metrics, equal metrics, 2 to 4 distinct candidates; gaps of 100 after blocks 10 and 11"]
 
 
+# Release 1.3 case
+#
+# From 1.3 an abort that keeps the bank phase drops only the block cut short. The
+# keep_whole case feeds the stage two kinds of input. The upstream part is what a
+# stage of the released function (1.1) sends after an abort, a reset or a park
+# there: every block that arrives whole must come out. The random part holds
+# aborts of every kind at the stage's own input.
+#
+# The sign-off bench takes at most 12 runs, so both parts share one run.
+
+UPSTREAM_EBN0 = 5.0
+UPSTREAM_BLOCKS = 30
+
+# Idle cycles after a segment: a stream end at both stages, and the same bank phase
+# for the next segment, so that no segment aborts the drain of the one before
+UPSTREAM_SPACING = 148
+
+# the specification's shortest reset
+MINIMUM_RESET = 60
+
+
+def upstream_bad_valid(b, words, cut=20, after=9):
+    b.blocks(words[:cut])
+    b.block(words[cut], 0, 57)
+    b.idle(1)
+    b.block(words[cut], 58, code.WORDS, sob=False)
+    b.blocks(words[cut + 1:cut + 1 + after])
+
+
+def upstream_sob_inside(b, words, cut=20, after=9):
+    b.blocks(words[:cut])
+    b.block(words[cut], 0, 80)
+    b.blocks(words[cut + 1:cut + 1 + after])
+
+
+def upstream_stray_word(b, words, cut=12, after=8, before=723, behind=1600):
+    b.blocks(words[:cut])
+    b.idle(before)
+    b.word(1, 0, stage.bytes_word(words[cut][0]))
+    b.idle(behind)
+    b.blocks(words[cut:cut + after])
+
+
+def upstream_phase_change(b, words, cut=20, after=10):
+    b.blocks(words[:cut])
+    b.idle(79)
+    b.blocks(words[cut:cut + after])
+
+
+def upstream_reset(b, words, cut=20, word=7):
+    b.blocks(words[:cut])
+    b.block(words[cut], 0, word)
+    b.reset(MINIMUM_RESET)
+    b.block(words[cut], word, code.WORDS, sob=False)
+
+
+def upstream_park(b, words, cut=20, after=9):
+    b.blocks(words[:cut])
+    b.block(words[cut], 0, 40)
+    b.ring_write(8, 3, 8, 3, 1)
+    b.block(words[cut], 40, code.WORDS, sob=False)
+    b.idle(200)
+    b.ring_write(8, 3, 8, 3, 0)
+    b.idle(100)
+    b.blocks(words[cut + 1:cut + 1 + after])
+
+
+# Segment, its description, and whole blocks sent by stages 1, 2 and 3 of release 1.1
+# for the 30 blocks of the full example
+UPSTREAM = {
+    "bad_valid": (upstream_bad_valid, "in_valid low at block 20 word 57, words 58 to 127 without in_sob, 9 blocks",
+                  (20, 12, 9)),
+    "sob_inside": (upstream_sob_inside, "in_sob inside block 20 at word 80 at the stream's phase, 9 blocks",
+                   (21, 12, 9)),
+    "stray_word": (upstream_stray_word, "12 blocks, 723 idle, a valid word without in_sob, 1,600 idle, 8 blocks",
+                   (17, 8, 8)),
+    "phase_change": (upstream_phase_change, "20 blocks, a gap of 79, 10 blocks at a new phase",
+                     (22, 13, 10)),
+    "reset": (upstream_reset, "21 blocks, a reset of 60 cycles from block 20 word 7",
+              (11, 3, 0)),
+    "park": (upstream_park, "park set at block 20 word 40, cleared 200 cycles after the block, 9 blocks",
+             (20, 12, 9)),
+}
+
+# The bad_valid example in full; the other triggers cut block 12 and send 2 more,
+# which leaves 3 to 5 whole blocks pending at the next stage
+SHORT_UPSTREAM = {
+    "sob_inside": {"cut": 12, "after": 2},
+    "stray_word": {"cut": 12, "after": 2, "before": 200, "behind": 200},
+    "phase_change": {"cut": 12, "after": 2},
+    "reset": {"cut": 12},
+    "park": {"cut": 12, "after": 2},
+}
+SHORT_UPSTREAM_TEXT = {
+    "sob_inside": "in_sob inside block 12 at word 80 at the stream's phase, 2 blocks",
+    "stray_word": "12 blocks, 200 idle, a valid word without in_sob, 200 idle, 2 blocks",
+    "phase_change": "12 blocks, a gap of 79, 2 blocks at a new phase",
+    "reset": "13 blocks, a reset of 60 cycles from block 12 word 7",
+    "park": "park set at block 12 word 40, cleared 200 cycles after the block, 2 blocks",
+}
+
+
+def whole_blocks(outputs):
+    """Start cycles of the whole blocks in (cycle, sob, word) output lines."""
+    sob_of = {cycle: sob for cycle, sob, _ in outputs}
+    starts = []
+    for cycle, sob, _ in outputs:
+        rest = [sob_of.get(cycle + k) for k in range(1, code.WORDS)]
+        if sob and all(value == 0 for value in rest):
+            starts.append(cycle)
+    return starts
+
+
+def previous_stage_lines(lines, version="1.1"):
+    """I lines of what a stage sends for these input lines, up to its last output word.
+    Ring and reset lines act on that stage alone."""
+    result = stage.run(lines, NLRP, check_ring=False, version=version)
+    inputs = [line for line in lines if line[0] == "I"]
+    return stage.next_stage_lines(inputs, result, stage.LATENCY + code.WORDS), result
+
+
+def upstream_part(rng):
+    """I lines of the previous stage's output for every upstream segment, the start
+    cycles of its whole blocks, and one comment line for each segment."""
+    first = Builder()
+    comments = []
+    for name in UPSTREAM:
+        UPSTREAM[name][0](first, noisy_words(rng, UPSTREAM_BLOCKS, UPSTREAM_EBN0), **SHORT_UPSTREAM.get(name, {}))
+        first.idle(UPSTREAM_SPACING)
+        comments.append("  %s: %s" % (name, SHORT_UPSTREAM_TEXT.get(name, UPSTREAM[name][1])))
+    lines, result = previous_stage_lines(first.lines)
+    sent = whole_blocks(result.output_lines(len(lines)))
+    return lines, sent, comments
+
+
+# Random aborts. Each scene starts where the one before ended; the forced scenes
+# hold the drop cases that the random ones may miss.
+RANDOM_ABORT_EBN0 = 9.0
+RANDOM_ABORT_FILL = 6
+
+# Stim lines of a case, at most
+CASE_LINES = 22000
+
+# Idle cycles after which every earlier block has left the stage
+DRAINED = stage.LATENCY + code.WORDS + 8
+
+
+def cut_block(b, words, word):
+    """Words 0 to word - 1 of a block; in_valid is low in the cycle after them."""
+    b.block(words, 0, word)
+    return b.cycle
+
+
+def other_phase_delays(b, delays):
+    """Those of the delays from now that put an in_sob off the phase of the last one."""
+    return [delay for delay in delays if (b.cycle + delay - b.last_start) % 4]
+
+
+def scene_whole(b, rng, source):
+    for _ in range(int(rng.integers(1, 4))):
+        b.block(next(source))
+
+
+def scene_gap(b, rng, source):
+    # mostly multiples of 4; others are a phase change
+    b.idle(4 * int(rng.integers(0, 40)) + int(rng.choice([0, 0, 0, 1, 2, 3])))
+    b.block(next(source))
+
+
+def scene_stream_end(b, rng, source):
+    b.idle(int(rng.integers(143, 600)))
+    b.block(next(source))
+
+
+def scene_valid_low(b, rng, source):
+    cut_block(b, next(source), int(rng.integers(1, code.WORDS)))
+    b.idle(int(rng.integers(1, 12)))
+
+
+def scene_valid_low_then_rest(b, rng, source):
+    words = next(source)
+    word = int(rng.integers(1, code.WORDS - 1))
+    cut_block(b, words, word)
+    b.idle(1)
+    b.block(words, word + 1, code.WORDS, sob=False)
+
+
+def scene_sob_same_phase(b, rng, source):
+    cut_block(b, next(source), 4 * int(rng.integers(1, 32)))
+    b.block(next(source))
+
+
+def scene_sob_other_phase(b, rng, source):
+    word = 4 * int(rng.integers(1, 31)) + int(rng.integers(1, 4))
+    cut_block(b, next(source), word)
+    b.block(next(source))
+
+
+def scene_stray_word(b, rng, source):
+    b.idle(int(rng.integers(0, 200)))
+    b.word(1, 0, stage.bytes_word(next(source)[0]))
+    b.idle(int(rng.integers(0, 200)))
+
+
+def scene_drop_with_whole_pending(b, rng, source):
+    scene_whole(b, rng, source)
+    cut_block(b, next(source), int(rng.integers(1, code.WORDS)))
+    b.idle(int(rng.integers(4, 12)))
+
+
+def scene_drop_then_sob(b, rng, source):
+    # in_sob at the dropped block's phase in the first cycle that has it
+    b.block(next(source))
+    cut_block(b, next(source), int(rng.integers(1, code.WORDS)))
+    b.idle(1 + (b.last_start - b.cycle - 1) % 4)
+    b.block(next(source))
+
+
+def scene_drop_then_new_phase(b, rng, source):
+    # in_sob at another phase 1 to 5 cycles after the drop (t + 1 to t + 5)
+    b.block(next(source))
+    cut_block(b, next(source), int(rng.integers(1, code.WORDS)))
+    b.idle(int(rng.choice(other_phase_delays(b, range(1, 6)))))
+    b.block(next(source))
+
+
+def scene_drop_back_to_back(b, rng, source):
+    for _ in range(int(rng.integers(2, 4))):
+        cut_block(b, next(source), 4 * int(rng.integers(1, 32)))
+    cut_block(b, next(source), int(rng.integers(1, code.WORDS)))
+    b.idle(int(rng.integers(1, 12)))
+
+
+def scene_drop_alone(b, rng, source):
+    # The first block of a stream dropped with nothing else pending, then an in_sob at
+    # another phase: a new stream from t + 6, and once that block is dropped too, a
+    # phase abort up to t + 5.
+    for delays in (range(6, 10), range(1, 6)):
+        cut_block(b, next(source), int(rng.integers(1, code.WORDS)))
+        b.idle(int(rng.choice(other_phase_delays(b, delays))))
+    b.block(next(source))
+
+
+RANDOM_SCENES = [scene_whole] * 4 + [scene_gap, scene_stream_end, scene_valid_low, scene_valid_low_then_rest,
+                                     scene_sob_same_phase, scene_sob_other_phase, scene_stray_word]
+FORCED_SCENES = [scene_drop_with_whole_pending, scene_drop_then_sob, scene_drop_then_new_phase,
+                 scene_drop_back_to_back, scene_sob_same_phase, scene_sob_other_phase, scene_stray_word]
+
+
+def drop_cases(result):
+    """Counts of the drop cases in a 1.3 run."""
+    blocks = sorted(((block.start, block, stream) for stream in result.streams for block in stream.blocks),
+                    key=lambda entry: entry[0])
+    phase_aborts = [cycle for cycle, bit in result.events if bit == stage.BAD_PHASE]
+    counts = {"drops": 0, "with_whole_pending": 0, "first_of_stream": 0, "same_phase_sob_at_once": 0,
+              "new_phase_within_t5": 0, "new_phase_within_t5_alone": 0, "new_phase_after_t5_alone": 0,
+              "back_to_back": 0}
+    for index, (_, block, stream) in enumerate(blocks):
+        t = block.dropped
+        if t is None:
+            continue
+        counts["drops"] += 1
+        whole = [other for _, other, owner in blocks
+                 if other.dropped is None and other.start < t <= other.output_end()
+                 and (owner.access_cut is None or t <= owner.access_cut)]
+        later = [other for start, other, _ in blocks[index + 1:] if start >= t]
+        counts["with_whole_pending"] += bool(whole)
+        counts["first_of_stream"] += block is stream.blocks[0]
+        counts["same_phase_sob_at_once"] += bool(later) and later[0].start - t <= 4 and \
+            later[0].start % 4 == stream.phase
+        in_window = any(t < cycle <= t + 5 for cycle in phase_aborts)
+        counts["new_phase_within_t5"] += in_window
+        counts["new_phase_within_t5_alone"] += in_window and not whole
+        counts["new_phase_after_t5_alone"] += bool(later) and not whole and 6 <= later[0].start - t <= 9 and \
+            later[0].start % 4 != stream.phase and later[0].start not in phase_aborts
+        counts["back_to_back"] += bool(later) and later[0].dropped is not None and later[0].start - t <= 4
+    return counts
+
+
+def case_keep_whole(rng):
+    b = Builder()
+
+    # random part; it starts with nothing pending, for the drop of a lone block
+    source = iter(noisy_words(rng, 80, RANDOM_ABORT_EBN0))
+    scenes = FORCED_SCENES + [RANDOM_SCENES[i] for i in rng.integers(0, len(RANDOM_SCENES), RANDOM_ABORT_FILL)]
+    b.idle(8)
+    scene_drop_alone(b, rng, source)
+    for index in rng.permutation(len(scenes)):
+        scenes[index](b, rng, source)
+
+    # upstream part, after the random part has drained; its input starts idle for L cycles
+    lines, sent, segments = upstream_part(rng)
+    b.idle(DRAINED - stage.LATENCY)
+    offset = b.cycle
+    for line in lines:
+        b.word(*line[1:])
+    b.last_start = offset + max(sent)
+    b.final_read()
+    assert len(b.lines) <= CASE_LINES
+
+    # every whole block of the previous stage leaves this one whole
+    result = stage.run(b.lines, NLRP, version="1.3")
+    upstream_window = [start for start in whole_blocks(result.output_lines())
+                       if offset + stage.LATENCY <= start < offset + len(lines) + stage.LATENCY]
+    assert upstream_window == [offset + start + stage.LATENCY for start in sent]
+    counts = drop_cases(result)
+    missing = [name for name, count in counts.items() if not count]
+    assert not missing, "keep_whole misses " + ", ".join(missing)
+
+    comments = ["random part: the drop of a lone block before an in_sob at a new phase at t + 6 to t + 9,",
+                "the same for that block at t + 1 to t + 5, then %d scenes at Eb/N0 %.1f dB of in_valid low"
+                % (len(scenes), RANDOM_ABORT_EBN0),
+                "inside a block, in_sob inside a block at the stream's phase and at another, valid words",
+                "without in_sob, gaps that change the phase and stream ends; drop cases:",
+                ", ".join("%s %d" % item for item in list(counts.items())[:4]),
+                ", ".join("%s %d" % item for item in list(counts.items())[4:]),
+                "upstream part from line %d: the output of a release 1.1 stage (Eb/N0 %.1f dB at its input)"
+                % (offset, UPSTREAM_EBN0),
+                "for these segments, %d idle between them:" % UPSTREAM_SPACING]
+    comments += segments
+    comments.append("the stage sends all %d whole blocks of the upstream part" % len(sent))
+    return b, comments
+
+
 # Release 1.1 park case: the read's clear cycle follows the testbench's clocks at
 # seed 1 and 1.0 ns, which the park run uses.
 CLOCKS_1_1 = {"park": BenchClocks(seed=1, period_ns=1.0)}
@@ -583,15 +964,16 @@ CASES = {
 }
 
 CASES_1_1 = dict(CASES, park=case_park_parked_input, reset=lambda rng: case_reset(rng, parked_input=True))
-VERSION_CASES = {"1.0": CASES, "1.1": CASES_1_1}
-VERSION_CLOCKS = {"1.0": {}, "1.1": CLOCKS_1_1}
+CASES_1_3 = dict(CASES_1_1, malformed=lambda rng: case_malformed(rng, phase_window=True), keep_whole=case_keep_whole)
+VERSION_CASES = {"1.0": CASES, "1.1": CASES_1_1, "1.3": CASES_1_3}
+VERSION_CLOCKS = {"1.0": {}, "1.1": CLOCKS_1_1, "1.3": CLOCKS_1_1}
 
 
 # Generation
 
 # Seed index of each case; a new case goes at the end so the others keep their data.
 SEED_ORDER = ["gaps", "malformed", "park", "reset", "restart", "ring", "saturation", "stream_end", "workload",
-              "decode"]
+              "decode", "keep_whole"]
 
 def fill_status(lines, result, version):
     """Put the model's captured status into the R lines (bits 5:0, and 7 in 1.1) and,
@@ -619,7 +1001,9 @@ def generate(name, nlrp=NLRP, version="1.0"):
     # every expected word must lie inside the run
     if result.outputs and max(result.outputs) >= result.cycles:
         raise AssertionError("%s: output beyond the last line" % name)
-    if name == "malformed" and any(bit == stage.DECODE_FAIL for _, bit in result.events):
+    # The 1.3 malformed case fails one diagonal on purpose, in a part of its own
+    # between two ring reads.
+    if name == "malformed" and version != "1.3" and any(bit == stage.DECODE_FAIL for _, bit in result.events):
         raise AssertionError("malformed: a failing codeword makes the status depend on the abort timing")
 
     if version == "1.0":
@@ -654,11 +1038,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--check", action="store_true", help="regenerate into a temporary folder and compare")
     parser.add_argument("--version", choices=stage.VERSIONS, default="1.0")
-    parser.add_argument("--output", help="default tests/cases for 1.0, tests/cases/v1_1 for 1.1")
+    parser.add_argument("--output",
+                        help="default tests/cases for 1.0, tests/cases/v1_1 for 1.1, tests/cases/v1_3 for 1.3")
     parser.add_argument("--nlrp", type=int, default=NLRP)
-    parser.add_argument("cases", nargs="*", default=sorted(CASES))
+    parser.add_argument("cases", nargs="*", help="default: every case of the version")
     args = parser.parse_args()
     output = args.output or VERSION_DIRECTORY[args.version]
+    if not args.cases:
+        args.cases = sorted(VERSION_CASES[args.version])
 
     if not args.check:
         write_cases(output, args.cases, args.nlrp, args.version)

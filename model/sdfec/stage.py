@@ -24,8 +24,9 @@ LATE_CHUNK = 4
 DECODE_FAIL = 5
 PARKED_INPUT = 7
 
-# Releases: 1.1 adds the status bit parked_input, which 1.0 reads as 0.
-VERSIONS = ("1.0", "1.1")
+# Releases: 1.1 adds the status bit parked_input, which 1.0 reads as 0. From 1.3 an
+# abort that keeps the bank phase drops only the block cut short; 1.2 is 1.1's function.
+VERSIONS = ("1.0", "1.1", "1.3")
 
 RESET_CONFIG = {"alpha_row": 8, "beta_row": 3, "alpha_diag": 8, "beta_diag": 3, "park": 0}
 KNOWN_ZERO = np.full(16, 0x77, dtype=np.uint8)
@@ -59,8 +60,12 @@ class Block:
         self.index = index
         self.words = np.zeros((code.WORDS, 16), dtype=np.uint8)
         self.received = 0
+        self.dropped = None
 
     def output_end(self):
+        """Last cycle in which the block is pending; a dropped one counts up to t + 5."""
+        if self.dropped is not None:
+            return self.dropped + 5
         return self.start + LATENCY + code.WORDS - 1
 
     def row_complete(self, r):
@@ -74,6 +79,7 @@ class Stream:
         self.access_cut = None
         self.output_cut = None
         self.event_cut = None
+        self.hold = None
 
     def cut(self, access, output, event=None):
         self.access_cut = access if self.access_cut is None else min(self.access_cut, access)
@@ -86,9 +92,19 @@ class Stream:
         last = max(block.output_end() for block in self.blocks)
         if self.output_cut is not None:
             last = min(last, self.output_cut - 1)
+        if self.hold is not None:
+            last = max(last, self.hold)
         return self.blocks[0].start <= t <= last
 
-    def access_allowed(self, cycle):
+    def held(self, t):
+        """A block of the stream is in the block table in cycle t (none after a cancel)."""
+        if self.access_cut is not None and t > self.access_cut:
+            return False
+        return any(block.start <= t <= block.output_end() for block in self.blocks if block.dropped is None)
+
+    def access_allowed(self, cycle, block=None):
+        if block is not None and block.dropped is not None and cycle >= block.dropped + 2:
+            return False
         return self.access_cut is None or cycle < self.access_cut + 2
 
 
@@ -121,7 +137,7 @@ def decode_stream(stream, nlrp):
     for n, block in enumerate(blocks):
         for d in range(code.ROWS):
             first_read = block.start + W + S + 16 * d
-            if not stream.access_allowed(first_read + 15):
+            if not stream.access_allowed(first_read + 15, block):
                 continue
             for column in range(4):
                 if not block.row_complete((d + column) % code.ROWS):
@@ -145,13 +161,15 @@ def decode_stream(stream, nlrp):
             for j in range(16):
                 source, row, column = code.diagonal_chunk(n, d, j)
                 when = first_read + D + j
-                if source < 0 or not stream.access_allowed(when):
+                if source < 0 or not stream.access_allowed(when, block):
                     continue
                 diag_out[source][16 * row + column] = code.rotate_write(engine[16 * j:16 * j + 16], j)
                 write_back[source][16 * row + column] = when
 
     # output with the late-chunk rule
     for m, block in enumerate(blocks):
+        if block.dropped is not None:
+            continue
         for k in range(code.WORDS):
             cycle = block.start + LATENCY + k
             if stream.output_cut is not None and cycle >= stream.output_cut:
@@ -196,8 +214,9 @@ class Result:
 
 
 class RunState:
-    def __init__(self, parked_input=False):
+    def __init__(self, parked_input=False, keep_whole=False):
         self.parked_input = parked_input
+        self.keep_whole = keep_whole
         self.config = dict(RESET_CONFIG)
         self.streams = []
         self.current = None
@@ -215,11 +234,22 @@ def _pending_phases(state, t):
     return {stream.phase for stream in state.streams if stream.pending(t)}
 
 
-def _abort(state, t, bit):
+def _abort(state, t, bit, keep_phase=True):
+    """Abort in cycle t. Up to 1.1 every abort cancels every pending block. From 1.3 an
+    abort that keeps the bank phase drops only the block cut short (none for a stray
+    word), and the blocks received whole drain as at a stream end."""
     state.events.append((t, bit))
-    for stream in state.streams:
-        if stream.pending(t):
-            stream.cut(t, t + 6)
+    if state.keep_whole and keep_phase:
+        if any(stream.held(t) for stream in state.streams):
+            for stream in state.streams:
+                if stream.held(t):
+                    stream.hold = t + 5
+        if state.block is not None:
+            state.block.dropped = t
+    else:
+        for stream in state.streams:
+            if stream.pending(t):
+                stream.cut(t, t + 6)
     state.current = None
     state.block = None
 
@@ -279,7 +309,7 @@ def _cycle(state, t, valid, sob, data):
         block = state.block
         k = t - block.start
         if valid and sob:
-            _abort(state, t, BAD_SOB)
+            _abort(state, t, BAD_SOB, t % 4 == state.current.phase)
             _start_block(state, t, data, True)
         elif valid:
             block.words[k] = word_bytes(data)
@@ -296,7 +326,7 @@ def _cycle(state, t, valid, sob, data):
             _start_block(state, t, data, False)
             return
         if any(phase != t % 4 for phase in _pending_phases(state, t)):
-            _abort(state, t, BAD_PHASE)
+            _abort(state, t, BAD_PHASE, False)
         _start_block(state, t, data, True)
     elif valid:
         _abort(state, t, BAD_SOB)
@@ -325,7 +355,7 @@ def run(lines, nlrp=4, check_ring=True, version="1.0", clocks=None):
     the clear, and a write takes effect from the next cycle."""
     if version not in VERSIONS:
         raise ValueError("unknown version %r" % (version,))
-    state = RunState(parked_input=version != "1.0")
+    state = RunState(parked_input=version != "1.0", keep_whole=version == "1.3")
     updates = _update_cycles(lines, clocks) if clocks is not None else None
     pending_ring = []
     timed_ring = []
@@ -366,7 +396,10 @@ def run(lines, nlrp=4, check_ring=True, version="1.0", clocks=None):
 
     # a block still arriving when the lines end is cut there
     if state.block is not None:
-        state.current.cut(t, t + 6)
+        if state.keep_whole:
+            state.block.dropped = t
+        else:
+            state.current.cut(t, t + 6)
 
     result = Result()
     result.cycles = t
@@ -443,12 +476,12 @@ def _output_line(result, t):
     return ("I", 0, 0, 0)
 
 
-def chain(lines, stages=3, nlrp=4):
+def chain(lines, stages=3, nlrp=4, version="1.0"):
     """Results of a chain of stages; stage k + 1 takes stage k's output unchanged."""
     results = []
     current = lines
     for stage in range(stages):
-        result = run(current, nlrp)
+        result = run(current, nlrp, version=version)
         results.append(result)
         current = next_stage_lines(current, result, LATENCY + code.WORDS)
     return results
