@@ -28,7 +28,7 @@ Clocks
      - ring shift register, shadow, ring side of the crossings
 
 The banks and in-flight stores hang on the register tree of their gated
-branch, two tree levels above the registers that feed them and take their
+branch, one tree level above the registers that feed them and take their
 data (see Clock tree).
 
 Clock gates
@@ -60,7 +60,11 @@ the figures:
   away.
 - Tree cells are SLVT buffers (BUFx8, BUFx12, BUFx16f, root BUFx16f). At SS
   each SLVT stage is about 15% faster than LVT, and the clock cells are about
-  2% of the cells, so their leakage counts little.
+  2% of the cells, so their leakage counts little. This is the tree of
+  releases 1.0 and 1.1. Releases 1.2 and 1.3 keep its upper levels and size
+  each leaf buffer by arrival, mostly BUFx4f LVT, then trim some leaves to
+  SLVT or RVT and split long leaves in the ECO stage (power plan, Clock
+  network).
 - Leaves gather at most 16 sinks within 30 um, and trunk buffers stand every
   60 um, so every branch has the same number of stages.
 - The builder balances each tree by its own geometry. Its leaves still came
@@ -70,12 +74,15 @@ the figures:
   more than 45 ps earlier than the latest leaf, one a round, and takes out
   any that overshoots.
 - The macros' clock pins leave the nets while the tree is built. Each then
-  gets a twin of its nearest leaf buffer, driven two tree levels above that
-  leaf, so the macro is clocked about two stages ahead of its registers. The
-  macros' inputs need about 50 ps of hold at FF, and at the registers' level
-  636 macro input pins missed hold by up to 46 ps. The paths into the macros
-  have about 475 ps of setup slack at SS, so the earlier clock costs nothing
-  there.
+  gets a twin of its nearest leaf buffer, driven one tree level above that
+  leaf, so the macro is clocked about one stage ahead of its registers
+  (release 1.0's run ``closure-3``: 247.6 ps of insertion at the macros
+  against 285.9 ps at the registers, SS). The macros' inputs need about
+  50 ps of hold at FF, and at the registers' level 636 macro input pins
+  missed hold by up to 46 ps. The paths into the macros have about 475 ps of
+  setup slack at SS, so the earlier clock costs nothing there. Two levels up
+  put the twins on the gated trees' root nets, whose long wires to the
+  macros slowed each whole tree by about 40 ps.
 - Registers at the stream ports are held within 30 ps of the mean arrival
   by a buffer in front of the early ones' clock pins, since sign-off allows
   50 ps.

@@ -7,7 +7,9 @@ revised plan (cases A1 to A4). Later findings of the project's own runs are
 listed as P and C rows. The plan of release 1.1, the status bit
 ``parked_input`` added by an ECO on the 1.0 database, was reviewed once by
 reading (rows E1 to E5). The power plan of release 1.2 was reviewed once by
-reading (rows L1 to L5), and the findings of its development builds (rows L6 to L9). Each row gives the failing case, its severity, the fix or the
+reading (rows L1 to L5), and the findings of its development builds (rows L6 to L9).
+Row D1 is a fault of releases 1.0 to 1.2 found with the model's three-stage
+chain; its fix, release 1.3, has not been reviewed by reading. Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. The state column says
 whether that test or run has been done on the design as it stands; the README
 names the commit and run of every figure.
@@ -94,6 +96,12 @@ names the commit and run of every figure.
      - Such chunks are sent with ext = 0 and the status bit late_chunk is set (specification, Late chunks).
      - bench ``stream_end``
      - done
+   * - D1
+     - Every abort cancelled every pending block and cut the block being sent, and the next stage took the cut as ``in_valid`` low inside a block and gave up the blocks it held whole. With 30 blocks back to back and ``in_valid`` low at block 20, word 57, stages 1, 2 and 3 sent 20, 12 and 9 whole blocks.
+     - high
+     - An abort that keeps the bank phase drops only the block being received, whose slot the next block takes; only a phase change cancels every pending block (specification, Malformed input and abort). Release 1.3.
+     - TESTS_D1
+     - STATE_D1
    * - P1
      - The kit's shipped Verilog model of fakeregfile_64x64 has single-port pins, while its LEF and Liberty have two ports with a write mask.
      - medium

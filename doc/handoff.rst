@@ -537,7 +537,9 @@ Configuration ring
 - On a rising ``ring_clk`` edge, ``ring_shift`` high shifts ``ring_si`` in;
   ``ring_shift`` low with ``ring_upd`` high starts an update. An update and a
   shift in one cycle are a shift.
-- ``ring_so`` is a register that holds bit 0.
+- ``ring_so`` is loaded from bit 0 on each edge, so it lags bit 0 by one
+  edge and each stage adds 33 bits to the chain: a host sizes the chain at
+  33 bits a stage.
 - After ``ring_upd`` the host waits at least 8 ``ring_clk`` cycles before the
   next shift or update; the core's reply (status byte in bits 31:24, the
   configuration in force in bits 16:0) then stands in the register.
@@ -563,7 +565,11 @@ Stream and latency
   first with ``in_sob`` high; gaps between blocks are multiples of 4 cycles;
   there is no back-pressure.
 - The output follows the same rules, delayed by exactly 1,093 ``clk`` cycles,
-  except for blocks cancelled by an abort.
+  except for blocks that an abort drops or cancels. From release 1.3 an
+  abort that keeps the bank phase drops only the block being received, and
+  the output never cuts a block short for it; releases 1.0 to 1.2 cancel
+  every pending block at every abort and cut the block being sent
+  (specification, Malformed input and abort).
 - ``out_data`` is 0 in every cycle in which ``out_valid`` is low.
 
 Power

@@ -126,20 +126,24 @@ Stream protocol
 A block is 128 words on consecutive cycles with ``in_valid`` high, the first
 with ``in_sob`` high. Blocks are separated by gaps that are multiples of 4
 cycles. There is no back-pressure. The output follows the same rules, delayed
-by exactly 1,093 cycles, except for blocks cancelled by an abort. The
-specification defines the gap tolerance, stream start and end, the abort on
-malformed input and the late-chunk rule.
+by exactly 1,093 cycles, except for blocks that an abort drops or cancels. A
+dropped block sends no word, so an abort cuts a block short on the output only
+when it cancels on a phase change. The specification defines the gap
+tolerance, stream start and end, the abort on malformed input and the
+late-chunk rule.
 
 When ``in_sob`` arrives together with other events in one cycle the outcome is
 fixed as follows:
 
 - ``in_sob`` with ``in_valid`` low is ignored.
 - ``in_sob`` on word 1 to 127 of a block aborts the stream and starts a new
-  one at that word.
+  one at that word. The block being received is dropped; at a phase other than
+  the block's, every pending block is cancelled.
 - ``in_sob`` after a gap that is not a multiple of 4, with blocks pending,
-  aborts the stream and starts a new one; with no block pending it starts a new
-  stream without an abort.
-- ``park`` set during a block is taken as ``in_valid`` low.
+  aborts the stream, cancels every pending block and starts a new stream; with
+  no block pending it starts a new stream without an abort.
+- ``park`` set during a block is taken as ``in_valid`` low, and the block is
+  dropped.
 - A valid word while ``park`` is in force is dropped and sets the status bit
   ``parked_input`` (new in 1.1). Release 1.0 reads that bit as 0.
 
@@ -158,9 +162,7 @@ Ring
 
 The ring's frame, register map and update sequence are in the specification.
 Frame bit 31, status bit 7, is ``parked_input`` (new in 1.1); release 1.0 reads
-it as 0 (reserved). When a valid word arrives while parked in the core cycle in
-which the core acts on a ``clear``, the event is kept: it is missing from the
-status byte that this update captures and appears in the next one.
+it as 0 (reserved).
 The ring pins have 8 ns budgets against ``ring_clk``. An update and a shift in
 the same ``ring_clk`` cycle are a shift. A host waits 8 ``ring_clk`` cycles
 after ``ring_upd`` before the next shift or update; the outcome of an earlier

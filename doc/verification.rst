@@ -149,9 +149,9 @@ Release 1.3 vectors
 
 Release 1.3 changes what an abort gives up (Reference model, Release 1.3).
 An abort that keeps the bank phase drops only the block cut short, and the blocks
-received whole drain as at a stream end. Before, the cut at one stage made the
-next stage abort in turn, and a lane of three stages lost most of its pending
-blocks. The 1.3 vectors are in ``tests/cases/v1_3/``, written by ``python3
+received whole drain as at a stream end. In releases 1.0 to 1.2 every abort
+cancels every pending block, so the cut at one stage makes the next stage abort
+in turn, and a lane of three stages loses most of its pending blocks. The 1.3 vectors are in ``tests/cases/v1_3/``, written by ``python3
 model/gen_vectors.py --version 1.3`` and compared byte for byte by ``--check
 --version 1.3``. Nine of the ten 1.1 cases are kept as they are.
 

@@ -286,6 +286,13 @@ A block is given the next slot at its ``in_sob``: the slot counter runs on
 across streams and is never reset except by ``rst_n``. The architecture plan's
 slot = block index mod 8 with the index restarting at each stream let a new
 stream overwrite old blocks still waiting for output (design review, case A2).
+When an abort drops block ``n`` while it is received (Malformed input and
+abort), the counter steps back and the next block takes the dropped block's
+slot. That block starts after ``a``, so each of its row writes still follows
+the output read of the slot's last occupant, block ``n - 8``. The slot after it
+could not serve: it holds block ``n - 7``, which back-to-back traffic reads for
+output up to ``a + 320``, after the first row writes of a block that starts
+inside block ``n``'s 128 cycles.
 
 Access streams
 ~~~~~~~~~~~~~~
@@ -357,9 +364,9 @@ Latency
 
 The latency is ``L = W + Lb + P = 1,093`` cycles from a block's word 0 on
 ``in_data`` to its word 0 on ``out_data``. ``out_valid`` and ``out_sob`` are
-``in_valid`` and ``in_sob`` delayed by exactly ``L`` for every block that is not
-cancelled (see below). ``out_data`` is zero in every cycle in which
-``out_valid`` is low.
+``in_valid`` and ``in_sob`` delayed by exactly ``L`` for every block that an
+abort neither drops nor cancels (see below). ``out_data`` is zero in every
+cycle in which ``out_valid`` is low.
 
 Gaps and tolerance
 ~~~~~~~~~~~~~~~~~~
@@ -408,7 +415,8 @@ Stream end
 When no ``in_sob`` arrives within 142 cycles after a block's last word, the
 stream has ended and ``stream_end`` is set. The blocks already received drain
 normally, at latency ``L``, with the late-chunk rule. The next ``in_sob`` starts
-a new stream. A normal end of traffic is a stream end.
+a new stream. A normal end of traffic is a stream end. An abort and a cleared
+``park`` also end the stream, without setting ``stream_end``.
 
 Malformed input and abort
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -420,34 +428,62 @@ Each of the following, seen at the port in cycle ``t``, aborts the stream:
 
    * - event
      - status bit
+     - blocks given up
      - what follows
-   * - ``in_valid`` low inside a block (words 1 to 127 not consecutive)
+   * - ``in_valid`` low inside a block (words 1 to 127 not consecutive), ``park``
+       set inside a block included
      - ``bad_valid``
+     - the block being received
      - the stage waits for the next ``in_sob``
-   * - ``in_sob`` inside a block, or a valid word without ``in_sob`` outside a block
+   * - ``in_sob`` inside a block at the block's phase
      - ``bad_sob``
-     - an ``in_sob`` inside a block starts a new stream at ``t``; other words are ignored until the next ``in_sob``
+     - the block being received
+     - the ``in_sob`` starts a new stream at ``t``
+   * - ``in_sob`` inside a block at another phase
+     - ``bad_sob`` alone
+     - every pending block
+     - the ``in_sob`` starts a new stream at ``t``
+   * - a valid word without ``in_sob`` outside a block
+     - ``bad_sob``
+     - none
+     - words are ignored until the next ``in_sob``
    * - ``in_sob`` at a phase that differs from that of blocks still pending
      - ``bad_phase``
+     - every pending block
      - the ``in_sob`` starts a new stream at ``t``
 
-An abort cancels every pending block, including a partial one and the blocks
-of an earlier stream that is still draining. No
-bank read or write-back of the old stream takes place from cycle ``t + 2``, and
-no old word is sent from port cycle ``t + 6`` on: ``out_valid`` stays low for
-the rest of the old stream's words. Rows completed before ``t`` are still decoded, and diagonals whose last
-chunk was read by ``t + 1`` are still decoded (either can set
-``decode_fail``), but their results are not sent. Row writes of rows completed
-before ``t`` may still happen; they go to slots that the new stream treats as known zeros,
-and they end before the new stream's first row write. A block is pending from
-its ``in_sob`` until its last output word. An ``in_sob`` at a new phase with no
-block pending starts a new stream without an abort.
+An abort that keeps the bank phase drops only the block being received, if
+there is one, and none of that block's words is sent. The blocks received whole
+drain normally, at latency ``L``, with the late-chunk rule, as at a stream end.
+A stage therefore never cuts a block short on its output for such an abort, and
+the next stage of the lane receives every block that this one sent whole. For
+example, when ``in_valid`` is low at word 57 of block 20 of a back-to-back
+stream and block 21 follows at its usual cycle, the output holds blocks 0 to 19
+and 21 onwards, with a gap of 128 cycles in place of block 20.
+
+An abort on a phase change cancels every pending block, including the blocks
+of an earlier stream that is still draining, because the new stream's accesses
+would meet theirs on the single-port banks. No word of a cancelled block is
+sent from port cycle ``t + 6`` on, so ``out_valid`` stays low for the rest of
+the block being sent.
+
+No bank access of a dropped or cancelled block takes place from cycle
+``t + 2``. Its rows completed before ``t`` are still decoded, and its diagonals
+whose last chunk was read by ``t + 1`` are still decoded (either can set
+``decode_fail``), but their results are not sent. A block is pending from its
+``in_sob`` until its last output word. The blocks pending at an abort in cycle
+``t``, dropped and cancelled ones included, count as pending for the phase rule
+up to port cycle ``t + 5``. An ``in_sob`` at a new phase with no block pending
+starts a new stream without an abort.
 
 The architecture plan resynchronized at the next ``in_sob`` without saying which
 access gives way; after a gap that is not a multiple of 4, old output reads and
 new write-backs would need the same single-port bank in the same cycles (design
-review, case A3). The abort makes this exception to the fixed-latency rule
-explicit: the cancelled words are never sent.
+review, case A3). The cancel on a phase change makes this exception to the
+fixed-latency rule explicit: the cancelled words are never sent. Releases 1.0
+to 1.2 cancel every pending block at every abort, so a stage that cuts a block
+short makes the next stage give up the blocks that it holds whole (design
+review, case D1).
 
 Status
 ~~~~~~
@@ -481,7 +517,8 @@ the ring.
      - a codeword of either engine with no valid candidate
    * - 6
      - ``busy``
-     - not sticky: a block is pending or an engine holds data
+     - not sticky: a block is pending, an engine holds data, or a valid word
+       arrived at the port within the last 65 cycles while not parked
    * - 7
      - ``parked_input`` (new in 1.1)
      - ``in_valid`` high while ``park`` is in force
@@ -489,8 +526,7 @@ the ring.
 ``parked_input`` is new in release 1.1. It is set when ``in_valid`` is high at
 the port in a cycle in which ``park`` is in force and the core is out of reset.
 The word is still dropped. Reset and a ring ``clear`` clear it as they clear
-bits 0 to 5, and an event in the cycle of a clear is kept for the next capture.
-Release 1.0 has no such bit and reads bit 7 as 0 (reserved).
+bits 0 to 5. Release 1.0 has no such bit and reads bit 7 as 0 (reserved).
 
 Reset
 -----
@@ -529,7 +565,8 @@ each stage of a daisy chain. On each rising edge of ``ring_clk``:
 
 - with ``ring_shift`` high, ``SR <= {ring_si, SR[31:1]}``;
 - with ``ring_shift`` low and ``ring_upd`` high, an update starts;
-- ``ring_so`` is a register that holds ``SR[0]``.
+- ``ring_so`` is loaded from ``SR[0]``, so it lags ``SR[0]`` by one edge and a
+  stage adds 33 bits to the chain.
 
 A frame is sent least significant bit first, so after 32 shifts its bit 0 is in
 ``SR[0]``.
@@ -568,24 +605,29 @@ A frame is sent least significant bit first, so after 32 shifts its bit 0 is in
      - status, read only; bit 31 is ``parked_input`` (new in 1.1, 0 in 1.0)
      - 0
 
+``SR`` resets to 0; the column gives the configuration's reset values.
+
 An update copies bits 18:0 to a ring-domain shadow register and toggles the
 request flag. The core synchronizes the request with two flops; on its change
 the core loads the configuration from the shadow if ``write`` is set, captures
 its status byte into a holding register, clears the status if ``clear`` is set,
-and toggles the acknowledge flag. The ring synchronizes the acknowledge with two
+and toggles the acknowledge flag. An event in the core cycle of a clear is kept
+for the next capture. The ring synchronizes the acknowledge with two
 flops; on its change ``SR`` is loaded with the status byte in bits 31:24, the
 configuration in force in bits 16:0 and zeros in bits 23:17. The host waits at
 least 8 ``ring_clk`` cycles after ``ring_upd`` before it shifts again or sends
 another update. Both crossings carry data that is held stable from before the
-toggle until after its acknowledge.
+toggle until after its acknowledge. ``ring_clk`` may stop at any time outside
+reset; a ring transaction resumes when it runs again.
 
 The configuration should change only between streams while no block is
 pending; a change during a stream takes effect in the cycle the core loads it,
 and the codewords in flight then mix old and new values.
 
 ``park`` holds the stage idle: while it is set, ``in_valid`` and ``in_sob`` are
-taken as low. Parking during a block is a ``bad_valid`` abort. After ``park`` is
-cleared, the next ``in_sob`` starts a new stream. A valid word that arrives
+taken as low. Parking during a block is a ``bad_valid`` abort. Clearing
+``park`` ends the stream; ``stream_end`` is set only by the 142-cycle rule. The
+next ``in_sob`` starts a new stream. A valid word that arrives
 while ``park`` is in force sets ``parked_input`` (new in 1.1).
 
 Clock gating and idle
@@ -633,8 +675,9 @@ and the port buffers; the README gives the count of the latest run by kind.
 Test plan
 ---------
 
-Each case below is run by the testbench, by the model's own tests or by the
-unit bench of the reliability unit.
+Each case below is run by the testbench, by the model's own tests, by the ring
+reset test or by the unit bench of the reliability unit. The bench cases are
+those of the current release's vectors.
 
 .. list-table::
    :header-rows: 1
@@ -649,16 +692,28 @@ unit bench of the reliability unit.
      - bench ``stream_end``
    * - a new stream over stale slots (R3), a restart while old blocks drain (A2)
      - bench ``restart``
-   * - valid low inside a block, a gap not a multiple of 4 (A3), ``in_sob`` out of place
+   * - valid low inside a block, a gap not a multiple of 4 (A3), ``in_sob`` out of place;
+       the ``t + 5`` window after a drop and the last diagonal decoded
      - bench ``malformed``
+   * - drops with whole blocks pending, of a stream's first block, back to back and
+       before an ``in_sob`` at once; the output of a release 1.1 stage after each kind
+       of abort, a reset and a park there, whose whole blocks must all come out (D1)
+     - bench ``keep_whole``
+   * - three chained stages after each kind of abort, a reset or a park at stage 1 (D1)
+     - model tests
    * - ring writes and reads, a configuration change between streams
      - bench ``ring``
    * - magnitudes all 7 and all 0, ``alpha`` 0 and 16
      - bench ``saturation``
    * - a parked lane resumed
      - bench ``park``
-   * - reset in mid-traffic, a transfer in the first cycle after reset
+   * - reset in mid-traffic, a transfer in the first cycle after reset, a reset at 70
+       offsets after a ring update
      - bench ``reset``
+   * - a reset of 60 ns from each ``clk`` cycle of a ring update's round trip (64 runs,
+       from 0.25 ns before the update edge to 62.75 ns after it), against the model's
+       rule for where the update lands
+     - ring reset test
    * - the schedule over back-to-back and gapped streams (R1)
      - model schedule check
    * - the arithmetic, R5 and A1 among the cases
