@@ -10,6 +10,11 @@ LP_OUT ?= build/lp
 LP_FILE_LIST ?= $(ECO1_FILE_LIST)
 LP_SOURCES ?= eco1-sources
 LP_RELEASE ?= 1.2
+# The release that the power breakdown compares with, the idle-power folder
+# of its layout, and the build that sign-off's frozen check reads
+LP_BASELINE ?= 1.1
+LP_BASELINE_POWER ?= $(ECO1_OUT)/power
+LP_FROZEN_BUILD ?= eco1
 LP_FLOW := $(LP_OUT)/flow
 LP_BLOCK := flow/block_lp
 LP_SETUP := $(LP_BLOCK)/setup.tcl
@@ -210,12 +215,12 @@ define lp_breakdown
 endef
 
 lp-power-breakdown:
-	$(call lp_breakdown,1.1,$(ECO1_OUT)/power,full)
-	$(call lp_breakdown,1.1,$(ECO1_OUT)/power,idle)
+	$(call lp_breakdown,$(LP_BASELINE),$(LP_BASELINE_POWER),full)
+	$(call lp_breakdown,$(LP_BASELINE),$(LP_BASELINE_POWER),idle)
 	$(call lp_breakdown,$(LP_RELEASE),$(LP_OUT)/power,full)
 	$(call lp_breakdown,$(LP_RELEASE),$(LP_OUT)/power,idle)
 	$(PYTHON) flow/power/power_breakdown.py --report $(LP_BREAKDOWN).txt \
-	  1.1:$(LP_BREAKDOWN)/1.1_full.tsv:$(LP_BREAKDOWN)/1.1_idle.tsv \
+	  $(LP_BASELINE):$(LP_BREAKDOWN)/$(LP_BASELINE)_full.tsv:$(LP_BREAKDOWN)/$(LP_BASELINE)_idle.tsv \
 	  $(LP_RELEASE):$(LP_BREAKDOWN)/$(LP_RELEASE)_full.tsv:$(LP_BREAKDOWN)/$(LP_RELEASE)_idle.tsv
 
 # The breakdown must fail on a cell list with a line it cannot read
@@ -257,13 +262,13 @@ lp-pictures: lp
 LP_SIGNOFF_CONFIG ?= signoff/ocmulgee_sdfec_lp.toml
 LP_SIGNOFF_RELEASE_OUT ?= build/signoff-lp-release
 
-lp-signoff: eco1 lp lp-checks lp-reports lp-handoff lp-macro-views
+lp-signoff: $(LP_FROZEN_BUILD) lp lp-checks lp-reports lp-handoff lp-macro-views
 	signoff run $(LP_SIGNOFF_CONFIG)
 
-lp-signoff-record: eco1 lp lp-checks lp-reports lp-handoff lp-macro-views
+lp-signoff-record: $(LP_FROZEN_BUILD) lp lp-checks lp-reports lp-handoff lp-macro-views
 	signoff run $(LP_SIGNOFF_CONFIG) --record
 
-lp-signoff-release: eco1 lp lp-checks lp-reports lp-handoff lp-macro-views
+lp-signoff-release: $(LP_FROZEN_BUILD) lp lp-checks lp-reports lp-handoff lp-macro-views
 	signoff run $(LP_SIGNOFF_CONFIG) --release --out $(LP_SIGNOFF_RELEASE_OUT)
 
 # Macro views of the 1.2 configuration: the kit's Liberty without internal

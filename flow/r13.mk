@@ -9,9 +9,14 @@ R13_PATCHES = $(sort $(wildcard eco/patches-1.3/*.patch))
 R13_FILE_LIST := $(R13_SRC)/rtl/sdfec_files.f
 R13_SIGNOFF_CONFIG := signoff/ocmulgee_sdfec_r13.toml
 
+# Its power breakdown compares with release 1.0, and sign-off's frozen check
+# reads 1.0's final database: make eco1 stops in its edit where the 1.0 layout
+# comes out otherwise than in release 1.0 (README, Release 1.3), and 1.0, 1.1
+# and 1.2 have the same abstract.
 R13_VARS = LP_OUT=$(R13_OUT) LP_FILE_LIST=$(R13_FILE_LIST) LP_SOURCES=r13-sources LP_RELEASE=1.3 \
   LP_ACCESS_PINS=flow/block_lp/access_pins_1_3.txt LP_HANDOFF_COMMITTED=handoff-1.3 \
-  LP_SIGNOFF_CONFIG=$(R13_SIGNOFF_CONFIG) LP_SIGNOFF_RELEASE_OUT=build/signoff-r13-release
+  LP_SIGNOFF_CONFIG=$(R13_SIGNOFF_CONFIG) LP_SIGNOFF_RELEASE_OUT=build/signoff-r13-release \
+  LP_BASELINE=1.0 LP_BASELINE_POWER=$(FLOW_OUT)/power LP_FROZEN_BUILD=final
 
 .PHONY: r13-sources r13 signoff-r13-ci
 
@@ -40,6 +45,9 @@ R13_STEPS := synth place tree cts global-route route checks reports power-breakd
 
 $(addprefix r13-,$(R13_STEPS)): r13-%: r13-sources
 	$(MAKE) --no-print-directory lp-$* $(R13_VARS)
+
+# 1.0's idle-power outputs for the breakdown
+r13-reports r13-power-breakdown: idle-power
 
 r13: r13-sources
 	$(MAKE) --no-print-directory lp $(R13_VARS)

@@ -2,7 +2,7 @@
 setup and hold paths, drop and power, global-route congestion, the ECO and
 slice reports, the clock skew and cell count reports, and the routed picture (make routed-picture).
 
-Usage: python3 runs/excerpts.py RUN BUILD LOG OUTDIR [eco1|lp]
+Usage: python3 runs/excerpts.py RUN BUILD LOG OUTDIR [eco1|lp|r13]
   RUN     the run's name, written into every header
   BUILD   the run's build folder (flow/ and signoff/ocmulgee_sdfec/ under it)
   LOG     the log of the run's make signoff (its sign-off lines are copied)
@@ -13,6 +13,8 @@ Usage: python3 runs/excerpts.py RUN BUILD LOG OUTDIR [eco1|lp]
   lp      release 1.2: lp/flow/ and signoff/ocmulgee_sdfec_lp/ under BUILD,
           and the flavour swap's report, the idle-power report and the
           power breakdown as well
+  r13     release 1.3: as lp, with r13/flow/ and signoff/ocmulgee_sdfec_r13/
+          under BUILD
 
 A missing report or section stops the script with an error.
 """
@@ -89,15 +91,15 @@ def write(outdir, run, name, header, lines):
 
 
 def main():
-    if len(sys.argv) not in (5, 6) or (len(sys.argv) == 6 and sys.argv[5] not in ("eco1", "lp")):
+    if len(sys.argv) not in (5, 6) or (len(sys.argv) == 6 and sys.argv[5] not in ("eco1", "lp", "r13")):
         sys.exit(__doc__)
     run, build, log, outdir = sys.argv[1:5]
     mode = sys.argv[5] if len(sys.argv) == 6 else ""
     eco1 = mode == "eco1"
-    flow = {"eco1": os.path.join(build, "eco1", "flow"), "lp": os.path.join(build, "lp", "flow")}.get(
-        mode, os.path.join(build, "flow"))
-    signoff = os.path.join(build, "signoff", {"eco1": "ocmulgee_sdfec_eco1", "lp": "ocmulgee_sdfec_lp"}.get(
-        mode, "ocmulgee_sdfec"))
+    flow = {"eco1": os.path.join(build, "eco1", "flow"), "lp": os.path.join(build, "lp", "flow"),
+            "r13": os.path.join(build, "r13", "flow")}.get(mode, os.path.join(build, "flow"))
+    signoff = os.path.join(build, "signoff", {"eco1": "ocmulgee_sdfec_eco1", "lp": "ocmulgee_sdfec_lp",
+                                              "r13": "ocmulgee_sdfec_r13"}.get(mode, "ocmulgee_sdfec"))
     os.makedirs(outdir, exist_ok=True)
     with open(os.path.join(signoff, "report.json")) as handle:
         report = json.load(handle)
@@ -137,7 +139,10 @@ def main():
     for name in names:
         write(outdir, run, name, f"Own report {name}, flow run {run} (reports/own/{name}.txt)",
               read(os.path.join(flow, f"reports/own/{name}.txt")))
-    if mode == "lp":
+    if mode == "r13":
+        write(outdir, run, "eco2_report", f"Second ECO round's report, flow run {run} (eco2/eco_report.txt)",
+              read(os.path.join(flow, "eco2/eco_report.txt")))
+    if mode in ("lp", "r13"):
         write(outdir, run, "flavour_report", f"Flavour swap report, flow run {run} (reports/7_3_flavour.txt)",
               read(os.path.join(flow, "reports/7_3_flavour.txt")))
         for name in ("idle_power", "power_breakdown"):

@@ -48,3 +48,20 @@ ocmulgee_sdfec_lp,synth_cells,60391
 ocmulgee_sdfec_lp,throughput_gbps,16
 ocmulgee_sdfec_lp,timed_endpoints,34040
 ocmulgee_sdfec_lp,wire_length_um,383574
+ocmulgee_sdfec_r13,bench_bits_per_cycle,16
+ocmulgee_sdfec_r13,bench_latency_cycles,1093
+ocmulgee_sdfec_r13,cell_area_um2,8115.97
+ocmulgee_sdfec_r13,core_area_um2,27385.1
+ocmulgee_sdfec_r13,die_area_um2,28114.8
+ocmulgee_sdfec_r13,excepted_endpoints,216
+ocmulgee_sdfec_r13,exceptions,15
+ocmulgee_sdfec_r13,hold_slack_ns,0.007664
+ocmulgee_sdfec_r13,max_delays_ns,1
+ocmulgee_sdfec_r13,period_ns,1
+ocmulgee_sdfec_r13,power_mw,40.5271
+ocmulgee_sdfec_r13,setup_slack_ns,0.030513
+ocmulgee_sdfec_r13,standard_cell_power_mw,28.2096
+ocmulgee_sdfec_r13,synth_cells,60310
+ocmulgee_sdfec_r13,throughput_gbps,16
+ocmulgee_sdfec_r13,timed_endpoints,34056
+ocmulgee_sdfec_r13,wire_length_um,381007

@@ -2,8 +2,10 @@
 # with the abort repair of eco/patches-1.3 (flow/r13.mk). The same locked
 # limits, supply feed points and power goal as release 1.2, and the 1.3
 # design file (the sources that make r13-sources writes, the 1.3 vectors).
-# Drop-in for 1.1 and 1.2: pins, their order and the outline are frozen
-# against 1.1's final database.
+# Drop-in for 1.0, 1.1 and 1.2, whose abstract LEFs are byte-equal: pins,
+# their order and the outline are frozen against 1.0's final database, since
+# make eco1 stops in its edit where the 1.0 layout comes out otherwise than in
+# release 1.0 (README, Release 1.3).
 include = ["signoff/ocmulgee_sdfec.limits.toml", "signoff/ocmulgee_sdfec.power.toml"]
 name = "ocmulgee_sdfec_r13"
 design = "eco/ocmulgee_sdfec_r13.json"
@@ -20,9 +22,9 @@ odb = "$layout/final.odb"
 gds = "$layout/final.gds"
 
 [frozen]
-start = "build/eco1/flow/final.odb"
+start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.3 is a drop-in replacement of the 1.1 and 1.2 blocks: the same ports, pin shapes, pin order and outline"
+reason = "release 1.3 is a drop-in replacement of the 1.0, 1.1 and 1.2 blocks: the same ports, pin shapes, pin order and outline"
 
 # Full load: the window is the part of the workload run (test=workload,
 # cases=v1_3, clk at 1.0 ns) in which input and output both stream. in_valid
