@@ -100,8 +100,8 @@ names the commit and run of every figure.
      - Every abort cancelled every pending block and cut the block being sent, and the next stage took the cut as ``in_valid`` low inside a block and gave up the blocks it held whole. With 30 blocks back to back and ``in_valid`` low at block 20, word 57, stages 1, 2 and 3 sent 20, 12 and 9 whole blocks.
      - high
      - An abort that keeps the bank phase drops only the block being received, whose slot the next block takes; only a phase change cancels every pending block (specification, Malformed input and abort). Release 1.3.
-     - TESTS_D1
-     - STATE_D1
+     - bench ``keep_whole`` and ``malformed`` of the 1.3 vectors, which the 1.2 RTL fails; model three-stage chain tests
+     - done: the 1.3 RTL passes both cases and the model's tests; the 1.3 layout is signed off (run ``r13-dev-1``)
    * - P1
      - The kit's shipped Verilog model of fakeregfile_64x64 has single-port pins, while its LEF and Liberty have two ports with a write mask.
      - medium

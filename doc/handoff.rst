@@ -8,8 +8,8 @@ handoff-gds-check`` holds the built GDS to the checksums in section Layout
 checksums.
 
 The repository commits the LEF, the timing models, the constraints and the
-two reports: ``handoff/`` holds release 1.0's and ``handoff-1.1/`` release
-1.1's. The GDS, the netlist and the SPEF are built by ``make handoff`` in
+two reports: ``handoff/`` holds release 1.0's, and ``handoff-1.1/``,
+``handoff-1.2/`` and ``handoff-1.3/`` those of the later releases. The GDS, the netlist and the SPEF are built by ``make handoff`` in
 the build folder and are never committed.
 
 Every figure marked *closure-3* comes from run ``closure-3``, read by the
@@ -111,6 +111,38 @@ program for 1.1 inverts ``scan_out[0]`` and ``scan_out[3]`` for 1.2. The
 flush test passes on the 1.2 netlist with its chain list and fails on a
 broken chain (*lp-dev-7*).
 
+Release 1.3
+-----------
+
+Release 1.3 changes what an abort gives up (specification, Malformed input
+and abort): an abort that keeps the bank phase drops only the block being
+received, and the output never cuts a block short for it, so the next stage
+of a lane receives every block that this one sent whole. Ports, latency,
+status and the ring are 1.2's. Its views are in ``handoff-1.3/`` and come
+from the development build ``r13-dev-1`` (runs/r13-dev.rst); a figure marked
+*r13-dev-1* is that run's. No clean-clone release run has rebuilt them yet.
+Between the 1.2 and the 1.3 views:
+
+- the LEF is byte for byte 1.2's, which is 1.0's and 1.1's;
+- the Liberty models have the same 285 pins and 427 timing groups at SS and
+  at FF, with other figures (*r13-dev-1*);
+- the clock latency that the constraints carry for the ports' registers is
+  266.2 ps at SS and 168.2 ps at FF for ``clk`` (1.2: 256.8 and 164.8 ps),
+  116.2 and 71.6 ps for ``ring_clk`` (1.2: 121.1 and 74.7 ps)
+  (*r13-dev-1*);
+- the netlist is a new one from 1.2's flow: RVT registers on 7,956 of 8,038,
+  leaf buffers from BUFx4f LVT up with 10 trimmed to SLVT and 1 to RVT, and
+  no split leaf (*r13-dev-1*, flavour and ECO reports).
+
+Scan in 1.3: chains 0 and 3 hold 1,139 flops, chains 1, 2, 4, 5 and 6 hold
+1,140, and chain 7 (``ring_clk``) 56, 8,034 flops in all (*r13-dev-1*).
+``scan_out[0]`` and ``scan_out[3]`` give the inverse of what entered their
+``scan_in``, the other six give it true. In 1.2 every chain of ``clk`` held
+1,139 flops and gave the inverse: a tester program for 1.2 stops inverting
+``scan_out[1]``, ``[2]``, ``[4]``, ``[5]`` and ``[6]`` for 1.3. The flush
+test passes on the 1.3 netlist with its chain list and fails on a broken
+chain (*r13-dev-1*).
+
 Views
 -----
 
@@ -151,7 +183,9 @@ release. The first is of ``ocmulgee_sdfec.gds.gz``, the hand-off view that
 ``gzip -n -9`` writes (gzip 1.13 gives these bytes). The second is of the GDS itself, the
 flow's ``final.gds``, which is also what the view holds uncompressed. A
 different gzip build may compress to other bytes, so the GDS's own digest
-is the one that holds across machines.
+is the one to compare between machines. Both hold only where the tools
+build the same layout: on the machine of run ``r13-dev-1`` the 1.0 layout
+came out otherwise, with another digest (README, Release 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -185,6 +219,13 @@ bb81389): ``ocmulgee_sdfec.gds.gz``
 ``handoff-1.2/gds.sha256``; ``make lp-handoff`` checks against them. The
 release run ``release-1.2`` rebuilt these bytes from an empty folder, and
 1.0's and 1.1's in the same folder, each equal to its row above.
+
+The 1.3 digests come from the development build ``r13-dev-1``:
+``ocmulgee_sdfec.gds.gz``
+``b0d0eb82eba7a15a73a80d9add7349dcad423b7c1714ec9a2e544f331b69a9bb``,
+``final.gds``
+``e03e3c26f305e90f2e3c7ba8762b1e1f9267a99451535fa1ee193505059bb274``, in
+``handoff-1.3/gds.sha256``; ``make r13-handoff`` checks against them.
 
 The same digests stand in ``handoff/gds.sha256`` and
 ``handoff-1.1/gds.sha256``, one row each with the file and the run. ``make

@@ -43,8 +43,8 @@ def first_path(lines, group):
 
 def signoff_lines(log):
     lines = read(log)
-    begin = next((i for i, line in enumerate(lines) if line.startswith("N/A   frozen")
-                  or line.startswith("PASS  lock") or line.startswith("FAIL  lock")), None)
+    begin = next((i for i, line in enumerate(lines) if line.startswith(("PASS  ", "FAIL  ", "N/A   ", "OPEN  "))),
+                 None)
     if begin is None:
         sys.exit(f"excerpts: no sign-off lines in {log}")
     kept = [line for line in lines[begin:] if line and not line.startswith(("real", "user", "sys"))]

@@ -20,3 +20,5 @@ release-1.2-b,22c895f,3,final,60824,64.9,0,6.0,0,pass,27385.1,54.56,1.1 in the r
 release-1.2-1.0,794294d,3,final,60796,64.7,0,5.8,0,pass,27385.1,54.55,release run of 1.2: 1.0 in a clean clone of 794294d with an empty build folder: make signoff SIGNOFF PASS (30 checks; record 18 of 18); GDS equal to release-1.0.1's (handoff-gds-check)
 release-1.2-1.1,794294d,3,final,60824,64.9,0,6.0,0,pass,27385.1,54.56,release run of 1.2: 1.1 in the same clone and folder after 1.0: make eco1 eco1-checks eco1-reports eco1-handoff eco1-pictures; GDS equal to release-1.1's (handoff-gds-check); signoff eco1 SIGNOFF PASS (31 checks; record 18 of 18)
 release-1.2,794294d,3,final,60644,31.2,0,6.8,0,pass,27385.1,54.07,release run of 1.2 in the same clone and folder: make lp-cts lp-route lp then checks reports handoff; databases and GDS equal to lp-dev-7's; make lp-signoff SIGNOFF PASS (31 checks; record 19 of 19); --release SIGNOFF PASS (31 checks); --record SIGNOFF PASS (30 checks) and runs/signoff.csv unchanged
+r13-dev-1-1.0,bec7dc3,3,final,60792,61.9,0,5.8,0,not run,27385.1,54.55,1.0 rebuilt in run r13-dev-1 from an empty build folder on a new machine: make final; flow's ECO figures (setup at SS; hold at FF); GDS differs from release-1.0.1's (5d36515a...); make eco1 then stopped in its edit (in_valid drives a hold buffer)
+r13-dev-1,bec7dc3 / b846d76,3,final,60496,30.5,0,7.7,0,pass,27385.1,54.03,release 1.3 development build from an empty build folder: make r13-cts r13-global-route r13-route r13 then checks reports handoff; signoff --record SIGNOFF PASS (30 checks); --release and plain SIGNOFF PASS (31 checks; record 19 of 19); full-load standard-cell power 27.942 mW; ir 1.356%

@@ -1,5 +1,38 @@
 # Changelog
 
+## 1.3
+
+Signed off by development build `r13-dev-1` (README, Release 1.3;
+runs/r13-dev.rst); no clean-clone release run yet.
+
+- Abort repair: an abort that keeps the bank phase (`in_valid` low or `park`
+  set inside a block, an `in_sob` inside a block at its phase, a stray word)
+  drops only the block being received; the whole blocks drain at latency
+  1,093 with the late-chunk rule, and the next block takes the dropped
+  block's slot. Only a phase change cancels every pending block. A lane of
+  three stages keeps every block that its first stage sends whole (29, 29
+  and 29 of 30 where 1.2 keeps 20, 12 and 9). RTL as the patch
+  `eco/patches-1.3/rtl_abort_keeps_whole_blocks.patch` on the 1.1 sources;
+  the model's version 1.3; the 1.3 vectors (`tests/cases/v1_3`, new case
+  `keep_whole`, `malformed` extended), which the 1.2 RTL fails; the model's
+  three-stage tests.
+- Layout: release 1.2's flow on the 1.3 sources (`flow/r13.mk`; `flow/lp.mk`
+  takes its folder, sources, release name, breakdown baseline and frozen
+  build as variables), configuration `signoff/ocmulgee_sdfec_r13.toml` with
+  1.2's limits and power goal, `frozen` against 1.0's final database. Setup
+  +30.5 ps, hold +7.7 ps at FF, drop 1.356%, standard-cell power 28.21 mW
+  over the full-load window; views in `handoff-1.3/`.
+- Ring reset test (`tb/ring_reset`, `model/sdfec/ring_reset.py`): a reset of
+  60 ns from each `clk` cycle of a ring update's round trip, 64 runs,
+  against the model's rule, with its failure on broken inputs; in CI.
+- Specification and documents: the abort rule; `busy`, `ring_so` (33 bits a
+  stage), the reset value of SR, the pending window after an abort, an
+  `in_sob` inside a block at another phase, stream end after an abort or a
+  cleared park, an event in the cycle of a clear, a stopped `ring_clk`; the
+  clocking document's macro clock (one level above the leaf) and tree.
+- CI checks the 1.1 and 1.3 vectors and runs lock, design and bench of the
+  1.3 configuration.
+
 ## 1.2
 
 Version 1.2 is commit 794294d, signed off by run `release-1.2` (README,

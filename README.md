@@ -7,6 +7,16 @@ diagonal half-iteration over extended BCH(256,239) component codes, and sends
 the stream on after a fixed 1,093 cycles. Four 256x128 banks hold eight blocks,
 and each of the two engines keeps its codewords in two 64x64 register files.
 
+Release 1.3 mends the abort rule: an abort that keeps the bank phase drops
+only the block being received, and the blocks received whole leave the stage,
+so a stage that aborts no longer makes the next stages of its lane give up
+the blocks they hold whole (specification, Malformed input and abort). It is
+laid out afresh with release 1.2's flow and is **signed off** by development
+build `r13-dev-1` at commit b846d76 (Release 1.3 below): `signoff run
+signoff/ocmulgee_sdfec_r13.toml` ended SIGNOFF PASS, recorded and under
+`--release`, with latency 1,093 cycles and 16 code bits a cycle. No
+clean-clone release run of 1.3 has been made yet.
+
 Release 1.1 adds status bit 7, `parked_input`, as an ECO on the routed 1.0
 database and is signed off: SIGNOFF PASS under its own configuration
 (Release 1.1 below, run `release-1.1`).
@@ -310,6 +320,94 @@ Open in release 1.2:
   last 20 draws (seeds 50 to 69) added 9 windows, so reading all 300 by
   draws is not in reach in a session; it stays open.
 
+## Release 1.3
+
+Release 1.3 changes what an abort gives up. In releases 1.0 to 1.2 every
+abort cancels every pending block and cuts the block being sent, so the next
+stage takes the cut as `in_valid` low inside a block and gives up the blocks
+that it holds whole: with 30 blocks into a lane of three stages and
+`in_valid` low once at block 20, stages 1, 2 and 3 send 20, 12 and 9 whole
+blocks (design review, row D1). In 1.3 an abort that keeps the bank phase
+(`in_valid` low or `park` set inside a block, an `in_sob` inside a block at
+its phase, a stray word) drops only the block being received, whose slot the
+next block takes, and the whole blocks drain as at a stream end; only a phase
+change still cancels every pending block. The same lane then sends 29, 29
+and 29 whole blocks. Ports, latency, status bits and the ring are unchanged,
+and the block is a drop-in for 1.0, 1.1 and 1.2 (the same LEF, byte for
+byte).
+
+- RTL: `eco/patches-1.3/rtl_abort_keeps_whole_blocks.patch` on the 1.1
+  sources (`make r13-sources`), in the stream control and the sequencers.
+  The 1.0 and 1.1 sources, benches and vectors are unchanged.
+- Tests: the 1.3 vectors (`tests/cases/v1_3`, `model/gen_vectors.py
+  --version 1.3`) with the new case `keep_whole` and `malformed` extended at
+  the edges of a drop; the 1.2 RTL fails both. The model's tests chain three
+  stages for each kind of abort, a reset and a park at stage 1
+  (`model/tests/test_keep_whole.py`; verification document, Release 1.3
+  vectors).
+- Layout: release 1.2's flow on the 1.3 sources (`flow/r13.mk`, which runs
+  the rules of `flow/lp.mk` in `build/r13`); `make r13-signoff` builds it
+  and ends in `signoff run signoff/ocmulgee_sdfec_r13.toml`, with the power
+  goal and limits of 1.2. The views are in `handoff-1.3/`.
+
+Development build `r13-dev-1` (runs/r13-dev.rst, excerpts in `runs/r13-dev/`)
+built 1.0 and 1.3 from an empty build folder with the layout inputs of
+commit bec7dc3. `signoff run signoff/ocmulgee_sdfec_r13.toml --record`
+ended SIGNOFF PASS with 30 checks passed and wrote the configuration's
+figures to `runs/signoff.csv` (commit b846d76). At the same commit,
+`--release` and a plain run each ended SIGNOFF PASS with 31 checks passed,
+`record` 19 of 19, `frozen` 4 of 4, `rebuilt` 5 of 5 and `goals` 4 of 4
+(`runs/r13-dev/r13-dev-1_signoff_release.txt`).
+
+On this machine the 1.0 layout comes out otherwise than release 1.0's from
+the same commit (another GDS digest, a hold buffer behind the `in_valid`
+port), and `make eco1` stops in its edit, which expects release 1.0's
+layout. So 1.3's `frozen` check compares pins, their order and the outline
+with 1.0's final database, and its power breakdown compares with 1.0.
+
+![Routed layout, development build r13-dev-1](runs/r13-dev/r13-dev-1_final_routed.png)
+
+| target | requirement | 1.2 (lp-dev-7) | 1.3 (r13-dev-1) | state |
+|---|---|---|---|---|
+| whole blocks through a lane of three stages, one `in_valid` low at block 20 of 30 | every block that stage 1 sends whole | 20, 12, 9 | 29, 29, 29 (model; bench `keep_whole`) | met |
+| latency, throughput | 1,093 cycles, 16 bits a cycle | yes | 1,093, 16 (1.3 bench) | met |
+| setup, `func`, SS | at least +20 ps | +31.2 ps | +30.5 ps | met |
+| hold, `func` and `shift`, FF (SS) | at least +5 ps | +6.8 ps (+27.9 ps) | +7.7 ps (+35.5 ps) | met |
+| setup, `shift`, SS | slack >= 0 | +612.1 ps | +606.6 ps | met |
+| port registers | within 50 ps of the mean arrival | 24.6 ps | 18.8 ps | met |
+| clock skew, `clk` registers (own report) | at most 60 ps at SS | 50.2 ps | 51.9 ps (sign-off's figure 47.8 ps) | met |
+| mean insertion, `clk` registers | under 300 ps at SS | 278.7 ps | 288.3 ps | met |
+| clock slew at the registers | at most 60 ps (sign-off `clocks`) | 38.8 ps at TT | 54.1 ps at TT | met |
+| static IR drop | at most 2% a rail, macros at 2.0 and 0.8 mW | 1.381%, 1.349% | 1.356% VSS, 1.093% VDD | met |
+| standard-cell power over sign-off's full-load window | at most 30.81 mW (goal) | 28.503 mW | 28.210 mW | met |
+| standard-cell power, full load (idle-power report) | at most 30.56 mW | 28.236 mW | 27.942 mW | met |
+| idle power, idle clock column | at most 2.783 and 1.553 mW | 2.203, 1.055 mW | 2.201, 1.048 mW | met |
+| idle and parked power | at most 15% of full load | 7.80%, 7.96% | 7.88%, 8.05% | met |
+| SLVT share | at most 25% of cells | 0.24% | 0.21% | met |
+| slice registers | within two rows after placement and the ECO | 0 um | 0 um | met |
+| die, pins | 28,115 um2, the same pins and order | equal | equal (`frozen` 4 of 4 against 1.0; LEF byte-equal) | met |
+| scan flush | passes; fails on a broken chain | yes | yes, 8 chains, 8,034 flops | met |
+| coverage, mutants | 90% lines and branches; 85% and 70% | pass | 100%, 99.01%; 28 of 30, 20 of 20 | met |
+| clock tree | | 861 cells; 20 leaves trimmed to SLVT, 2 to RVT; 1 leaf split | 849 cells; 10 leaves trimmed to SLVT, 1 to RVT; no leaf split | |
+| hold cells | | 724 | 686 | |
+| placed cells | (estimate) | 60,644 | 60,496 | |
+
+Open in release 1.3:
+
+- No clean-clone release run: the development build ran in the project's
+  checkout, from an empty build folder.
+- Releases 1.0.1, 1.1 and 1.2 do not rebuild as recorded on this machine:
+  the 1.0 layout differs from release 1.0's, and `make eco1` stops (above).
+  Their configurations and records are unchanged.
+- Weaknesses: the flavour stage's clock trim, the leaf split and the second
+  ECO round were set from 1.2's layout and ran unchanged here; hold at FF is
+  +7.7 ps against +5 ps. Two hand-made mutants of the drop logic survive
+  the bench: without the row write's drop mask, one row write of the
+  dropped block lands in its slot, which the next block writes again before
+  anything reads it, so no port shows it. The DRC windows that no draw read
+  (below, release 1.2) were not drawn again on the 1.3 GDS beyond its three
+  sign-off runs.
+
 ## Targets and results
 
 Figures come from run `release-1.0` (section Release 1.0): `make signoff`
@@ -368,10 +466,10 @@ this freeze on.
 | `doc/` | interface, floorplan (with the power grid and the supply feed model), clocking (with the clock tree plan), verification, hand-off notes, design review table |
 | `model/` | Python reference model, bit-exact to the specification, its tests, the schedule check and the vector generators |
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds the project's models of the two macros |
-| `tb/` | top-level testbench (11 runs), unit benches, the scan flush test (`tb/scan`), the four-state reset test (`tb/reset4`), the power workload bench (`tb/power`) |
+| `tb/` | top-level testbench (11 runs; 12 in release 1.3), unit benches, the scan flush test (`tb/scan`), the four-state reset test (`tb/reset4`), the ring reset test (`tb/ring_reset`), the power workload bench (`tb/power`) |
 | `tests/cases/` | vectors written by the model's generators, committed with them |
 | `flow/` | the flow: procedures and stage scripts (`flow/lib`), the block's setup, floorplan, clock and ECO files (`flow/block`), constraints by mode, checks, the own reports (`flow/reports`), the idle power report (`flow/power`) and the hand-off views (`flow/handoff`) |
-| `handoff/` | the committed hand-off views (generated; see handoff/README.rst) |
+| `handoff/` | the committed hand-off views of release 1.0 (generated; see handoff/README.rst); `handoff-1.1/`, `handoff-1.2/` and `handoff-1.3/` hold the later releases' |
 | `signoff/` | sign-off configuration, the locked limits, the supply feed points (generated) and the pending list |
 | `runs/` | table of runs, run records, layout pictures and report excerpts, `signoff.csv` |
 
@@ -402,10 +500,18 @@ The test command is `make test`, which `.ci/run` calls. It runs:
 - the canonical-order test of the Liberty views (`make liberty-order-test`);
 - the release 1.1 sources (`make eco1-sources`) and `signoff run
   signoff/ocmulgee_sdfec_eco1.toml --only lock,design,bench` on them; the
-  1.1 vectors' byte check runs among the model's tests.
+  1.1 vectors' byte check runs among the model's tests;
+- `signoff run signoff/ocmulgee_sdfec_lp.toml --only lock,design`, and on
+  the release 1.3 sources (`make r13-sources`) `signoff run
+  signoff/ocmulgee_sdfec_r13.toml --only lock,design,bench`; the byte check
+  of the 1.1 and 1.3 vectors;
+- the ring reset test on the 1.2 and 1.3 sources (`make ring-reset-test`:
+  a reset of 60 ns from each `clk` cycle of a ring update's round trip,
+  against the model's rule) and its failure on five broken inputs (`make
+  ring-reset-test-broken`).
 
-A clean-checkout CI run (`.ci/run` with an empty HOME, 6 threads) took 22
-minutes at commit f36e8b2.
+A clean-checkout CI run (`.ci/run` with an empty HOME, 6 threads) took 28
+minutes at commit 168efb9, beside two layout runs.
 
 `make signoff` rebuilds everything from a clean checkout: the flow to GDS
 with the ECO stage (`make final`), the tie check, the flush test on the final
@@ -429,6 +535,14 @@ flush tests, the own reports, the 1.1 views and `signoff run
 signoff/ocmulgee_sdfec_eco1.toml`; `make eco1-signoff-record` renews the
 record. On a built 1.0 database the 1.1 layout, checks, reports and views
 took 76 minutes on 8 threads and a sign-off run about 10 (run `release-1.1`).
+
+Release 1.3: `make r13-route`, `make r13`, `make r13-checks`, `make
+r13-reports`, `make r13-handoff` and `make r13-signoff` (also
+`-signoff-record` and `-signoff-release`) run release 1.2's rules on the 1.3
+sources in `build/r13`; sign-off's `frozen` check there needs 1.0's final
+database, which `make r13-signoff` builds too. In run `r13-dev-1` the 1.3
+chain took about 115 minutes of its own from the empty folder to the GDS,
+and a sign-off run about 10 minutes.
 
 Other targets: `make place`, `make tree`, `make scan`, `make cts`, `make
 global-route`, `make route`, `make eco`, `make final` (the flow to each
@@ -556,6 +670,26 @@ Closed in release 1.2:
 
 Open in release 1.2: see Release 1.2 (the static drop at the macros'
 Liberty power, and the DRC windows that no draw read).
+
+Closed in release 1.3:
+
+- the abort repair in the RTL (patch), the specification, the interface
+  document, the model and its notes, with the 1.3 vectors and the model's
+  three-stage tests; the 1.3 layout signed off under its own configuration
+  with the goals and limits of 1.2 (Release 1.3);
+- a reset at the minimum length from each `clk` cycle of a ring update's
+  round trip, against the model's rule for where the update lands (ring
+  reset test, in CI, with its failure on broken inputs; verification
+  document, Reset during a ring update). The testbench's `reset` run also
+  resets the stage at 70 offsets after an update;
+- corrections to the specification (`busy`, `ring_so`, the reset value of
+  SR, the pending window after an abort, an `in_sob` inside a block at
+  another phase, stream end after an abort or park, an event in the cycle
+  of a clear, a stopped `ring_clk`) and to the clocking document (the
+  macros' clock one level above their leaf; the tree of 1.2 and 1.3).
+
+Open in release 1.3: see Release 1.3 (no clean-clone release run; 1.0.1,
+1.1 and 1.2 do not rebuild as recorded on this machine).
 
 Open:
 
