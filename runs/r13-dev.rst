@@ -195,4 +195,8 @@ Not done
   empty, but the checkout held the commits and documents in progress.
 - Releases 1.0.1, 1.1 and 1.2 do not rebuild as recorded on this machine
   (above); that is open.
-- No DRC window draws beyond the three sign-off runs' own.
+- DRC windows: the three sign-off runs drew the same 60 windows. Seeds 1 to
+  10 (``signoff run ... --only drc --seed N --out build/drc13/seed-N``)
+  brought the union to 205 of the 300, ``drc`` passing in all 11 draws
+  (``runs/r13-dev/r13-dev-1_drc_windows.txt``, runs/drc_windows.py); 95
+  windows were never read.

@@ -404,9 +404,11 @@ Open in release 1.3:
   +7.7 ps against +5 ps. Two hand-made mutants of the drop logic survive
   the bench: without the row write's drop mask, one row write of the
   dropped block lands in its slot, which the next block writes again before
-  anything reads it, so no port shows it. The DRC windows that no draw read
-  (below, release 1.2) were not drawn again on the 1.3 GDS beyond its three
-  sign-off runs.
+  anything reads it, so no port shows it.
+- DRC windows: on the 1.3 GDS the sign-off runs' draw and seeds 1 to 10
+  (`--only drc --seed N`, each with its own `--out`) read 205 of the 300
+  windows, `drc` passing in all 11 draws
+  (`runs/r13-dev/r13-dev-1_drc_windows.txt`); 95 were never read.
 
 ## Targets and results
 
