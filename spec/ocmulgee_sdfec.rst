@@ -505,10 +505,12 @@ the ring.
      - ``in_sob`` out of place
    * - 2
      - ``bad_phase``
-     - abort on a phase change
+     - ``in_sob`` outside a block at a phase other than that of blocks still
+       pending
    * - 3
      - ``stream_end``
-     - a gap over 142 cycles
+     - no ``in_sob`` within 142 cycles after a block's last word, unless an
+       abort or a cleared ``park`` ended the stream first
    * - 4
      - ``late_chunk``
      - a chunk sent with ``ext = 0`` under the late-chunk rule
