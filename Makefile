@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/ocmulgee_sdfec.toml
 .PHONY: test model-test vectors-check unit-test signoff-ci signoff-early model signoff signoff-record
 
 # The CI test command
-test: model-test vectors-check unit-test reset4-test reset4-test-broken signoff-ci tie-check tie-check-selftest place-check signoff-early floorplan-check scan-test power-sources-check reports-selftest liberty-order-test eco1-sources signoff-eco1-ci signoff-lp-ci signoff-r13-ci ring-reset-test ring-reset-test-broken
+test: model-test vectors-check unit-test reset4-test reset4-test-broken signoff-ci tie-check tie-check-selftest place-check signoff-early floorplan-check scan-test power-sources-check reports-selftest liberty-order-test eco1-sources signoff-eco1-ci signoff-lp-ci signoff-r13-ci ring-reset-test ring-reset-test-broken row-trace-test row-trace-test-broken
 
 model-test:
 	$(PYTHON) -m pytest -q model/tests
@@ -75,6 +75,15 @@ ring-reset-test: eco1-sources r13-sources
 
 ring-reset-test-broken: eco1-sources
 	bash tb/ring_reset/run_ring_reset_broken.sh $(ECO1_FILE_LIST)
+
+# Row writes of the release 1.3 bench runs against the bank schedule of the model's
+# blocks (no write of a dropped block from t + 2), and the test's failure on broken inputs
+.PHONY: row-trace-test row-trace-test-broken
+row-trace-test: r13-sources
+	bash tb/row_trace/run_row_trace.sh $(R13_FILE_LIST)
+
+row-trace-test-broken: r13-sources
+	bash tb/row_trace/run_row_trace_broken.sh $(R13_FILE_LIST)
 
 # Four-state reset simulation of the RTL (Icarus), and its failure on broken copies
 .PHONY: reset4-test reset4-test-broken

@@ -264,6 +264,69 @@ or inside a block cancels as in 1.1, the abort status bits equal 1.1's, an
 to 9 cycles after it is not, and a diagonal of the dropped block is decoded when
 its last chunk is read by t + 1.
 
+Row writes of release 1.3
+-------------------------
+
+A dropped block's row writes stop in the cycle after the abort is seen. Two
+masks do it: the row-write sequencer issues no request for the dropped block,
+and the bank request stage drops a request already issued whose slot is the
+dropped block's. Without either mask one row write of the dropped block still
+reaches the bank, in port cycle ``t + 2`` or ``t + 3``. No port shows it: the
+write lands in the slot that the next block takes, which writes the same
+address before any read of it, and a dropped block is never read. A copy of
+the 1.3 RTL without each mask passes all 12 bench runs.
+
+``tb/row_trace/run_row_trace.sh FILE_LIST`` runs the 12 runs of the release 1.3
+bench with a trace module bound into the stream control
+(``tb/row_trace/sdfec_row_trace.sv``). It prints each row write that the
+stream control issues, with its address register cycle, bank and address. The
+sign-off bench does not reach inside the design, so this test is separate from
+it. ``tb/row_trace/check_row_trace.py`` then runs the 1.3 model on each run's
+stimulus and checks every row write against the specification's bank schedule
+for the model's blocks:
+
+- Step k (0 to 127) of the block whose word 0 is in port cycle a writes bank
+  k mod 4 at address {slot, k[6:4], k[3:2]} in cycle a + 67 + k.
+- No write of a dropped or cancelled block is made from ``t + 2`` of its abort.
+  Every other write of the schedule must be made, and no other row write may
+  happen.
+- A reset in cycle t leaves the writes of cycles t and t + 1 open. The model
+  allows them, and the reset may take the request registers first; the RTL
+  made both writes in the ``reset`` runs.
+- All writes of one block name one slot. When a dropped block's writes were
+  seen, the next block takes its slot, unless a reset or a cancel comes
+  between.
+
+On the 1.3 sources (``make row-trace-test``) all 12 runs match: 23,612 row
+writes over 209 blocks, 24 of them dropped; the slot of 7 dropped blocks was
+seen taken by the next block. The build takes about 25 s and the runs about 5 s.
+
+``tb/row_trace/run_row_trace_broken.sh FILE_LIST`` (``make
+row-trace-test-broken``) passes only if the test fails on each broken input
+for its reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - broken input
+     - caught by
+   * - an RTL copy without the mask at the bank request
+       (``row_drop`` always 0)
+     - a row write in ``t + 2`` of a drop where no block may write
+       (``malformed``, ``keep_whole``)
+   * - an RTL copy without the mask at the request's issue
+       (``row_request_q`` set for the dropped block)
+     - a row write in ``t + 3`` of a drop (``malformed``, ``keep_whole``)
+   * - an RTL copy whose tail does not step back onto a dropped block's slot
+     - the next block in another slot (``keep_whole``); two bench runs fail too
+   * - a ``keep_whole`` log with one row write taken out, with one added, and
+       without the trace's line count
+     - a missing write, a write where no block may write, and the missing count
+
+The test covers row writes only. Diagonal reads, write-backs and output reads
+are not traced; their drop and cancel are checked through the ports by the
+bench.
+
 Scan chain flush test
 ---------------------
 

@@ -678,7 +678,7 @@ Test plan
 ---------
 
 Each case below is run by the testbench, by the model's own tests, by the ring
-reset test or by the unit bench of the reliability unit. The bench cases are
+reset test, by the row-write test or by the unit bench of the reliability unit. The bench cases are
 those of the current release's vectors.
 
 .. list-table::
@@ -703,6 +703,10 @@ those of the current release's vectors.
      - bench ``keep_whole``
    * - three chained stages after each kind of abort, a reset or a park at stage 1 (D1)
      - model tests
+   * - every row write of the bench runs at its place in the bank schedule, none of a
+       dropped or cancelled block from ``t + 2``, and the next block in a dropped
+       block's slot
+     - row-write test
    * - ring writes and reads, a configuration change between streams
      - bench ``ring``
    * - magnitudes all 7 and all 0, ``alpha`` 0 and 16

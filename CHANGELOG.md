@@ -25,6 +25,10 @@ runs/r13-dev.rst); no clean-clone release run yet.
 - Ring reset test (`tb/ring_reset`, `model/sdfec/ring_reset.py`): a reset of
   60 ns from each `clk` cycle of a ring update's round trip, 64 runs,
   against the model's rule, with its failure on broken inputs; in CI.
+- Row-write test (`tb/row_trace`): the stream control's row writes in the 12
+  bench runs against the bank schedule of the 1.3 model's blocks, none of a
+  dropped block from t + 2; it catches two mutants of the drop masks that
+  pass the bench, and fails on six broken inputs; in CI.
 - Specification and documents: the abort rule; `busy`, `ring_so` (33 bits a
   stage), the reset value of SR, the pending window after an abort, an
   `in_sob` inside a block at another phase, stream end after an abort or a

@@ -401,10 +401,13 @@ Open in release 1.3:
   Their configurations and records are unchanged.
 - Weaknesses: the flavour stage's clock trim, the leaf split and the second
   ECO round were set from 1.2's layout and ran unchanged here; hold at FF is
-  +7.7 ps against +5 ps. Two hand-made mutants of the drop logic survive
-  the bench: without the row write's drop mask, one row write of the
-  dropped block lands in its slot, which the next block writes again before
-  anything reads it, so no port shows it.
+  +7.7 ps against +5 ps. Two hand-made mutants of the drop logic pass all
+  12 bench runs: without either of the row write's two drop masks, one row
+  write of the dropped block lands in its slot, which the next block writes
+  again before anything reads it, so no port shows it. The row-write test
+  (`make row-trace-test`, verification document, Row writes of release 1.3)
+  traces the stream control's row writes in the bench runs and catches both;
+  it traces row writes only.
 - DRC windows: on the 1.3 GDS the sign-off runs' draw and seeds 1 to 10
   (`--only drc --seed N`, each with its own `--out`) read 205 of the 300
   windows, `drc` passing in all 11 draws
@@ -468,7 +471,7 @@ this freeze on.
 | `doc/` | interface, floorplan (with the power grid and the supply feed model), clocking (with the clock tree plan), verification, hand-off notes, design review table |
 | `model/` | Python reference model, bit-exact to the specification, its tests, the schedule check and the vector generators |
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds the project's models of the two macros |
-| `tb/` | top-level testbench (11 runs; 12 in release 1.3), unit benches, the scan flush test (`tb/scan`), the four-state reset test (`tb/reset4`), the ring reset test (`tb/ring_reset`), the power workload bench (`tb/power`) |
+| `tb/` | top-level testbench (11 runs; 12 in release 1.3), unit benches, the scan flush test (`tb/scan`), the four-state reset test (`tb/reset4`), the ring reset test (`tb/ring_reset`), the row-write test (`tb/row_trace`), the power workload bench (`tb/power`) |
 | `tests/cases/` | vectors written by the model's generators, committed with them |
 | `flow/` | the flow: procedures and stage scripts (`flow/lib`), the block's setup, floorplan, clock and ECO files (`flow/block`), constraints by mode, checks, the own reports (`flow/reports`), the idle power report (`flow/power`) and the hand-off views (`flow/handoff`) |
 | `handoff/` | the committed hand-off views of release 1.0 (generated; see handoff/README.rst); `handoff-1.1/`, `handoff-1.2/` and `handoff-1.3/` hold the later releases' |
@@ -510,7 +513,11 @@ The test command is `make test`, which `.ci/run` calls. It runs:
 - the ring reset test on the 1.2 and 1.3 sources (`make ring-reset-test`:
   a reset of 60 ns from each `clk` cycle of a ring update's round trip,
   against the model's rule) and its failure on five broken inputs (`make
-  ring-reset-test-broken`).
+  ring-reset-test-broken`);
+- the row-write test on the 1.3 sources (`make row-trace-test`: every row
+  write of the 12 bench runs against the bank schedule of the model's
+  blocks) and its failure on six broken inputs (`make
+  row-trace-test-broken`).
 
 A clean-checkout CI run (`.ci/run` with an empty HOME, 6 threads) took 28
 minutes at commit 168efb9, beside two layout runs.
