@@ -14,6 +14,8 @@ LP_RELEASE ?= 1.2
 # of its layout, and the build that sign-off's frozen check reads
 LP_BASELINE ?= 1.1
 LP_BASELINE_POWER ?= $(ECO1_OUT)/power
+# the target that writes the baseline's idle-power outputs, which the breakdown reads
+LP_BASELINE_REPORTS ?= eco1-reports
 LP_FROZEN_BUILD ?= eco1
 LP_FLOW := $(LP_OUT)/flow
 LP_BLOCK := flow/block_lp
@@ -214,7 +216,7 @@ define lp_breakdown
 	  > $(LP_BREAKDOWN)/$(1)_$(3).log 2>&1 || { tail -5 $(LP_BREAKDOWN)/$(1)_$(3).log; exit 1; }
 endef
 
-lp-power-breakdown:
+lp-power-breakdown: $(LP_BASELINE_REPORTS)
 	$(call lp_breakdown,$(LP_BASELINE),$(LP_BASELINE_POWER),full)
 	$(call lp_breakdown,$(LP_BASELINE),$(LP_BASELINE_POWER),idle)
 	$(call lp_breakdown,$(LP_RELEASE),$(LP_OUT)/power,full)

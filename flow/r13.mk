@@ -16,7 +16,8 @@ R13_SIGNOFF_CONFIG := signoff/ocmulgee_sdfec_r13.toml
 R13_VARS = LP_OUT=$(R13_OUT) LP_FILE_LIST=$(R13_FILE_LIST) LP_SOURCES=r13-sources LP_RELEASE=1.3 \
   LP_ACCESS_PINS=flow/block_lp/access_pins_1_3.txt LP_HANDOFF_COMMITTED=handoff-1.3 \
   LP_SIGNOFF_CONFIG=$(R13_SIGNOFF_CONFIG) LP_SIGNOFF_RELEASE_OUT=build/signoff-r13-release \
-  LP_BASELINE=1.0 LP_BASELINE_POWER=$(FLOW_OUT)/power LP_FROZEN_BUILD=final
+  LP_BASELINE=1.0 LP_BASELINE_POWER=$(FLOW_OUT)/power LP_BASELINE_REPORTS=idle-power \
+  LP_FROZEN_BUILD=final
 
 .PHONY: r13-sources r13 signoff-r13-ci
 
