@@ -22,3 +22,5 @@ release-1.2-1.1,794294d,3,final,60824,64.9,0,6.0,0,pass,27385.1,54.56,release ru
 release-1.2,794294d,3,final,60644,31.2,0,6.8,0,pass,27385.1,54.07,release run of 1.2 in the same clone and folder: make lp-cts lp-route lp then checks reports handoff; databases and GDS equal to lp-dev-7's; make lp-signoff SIGNOFF PASS (31 checks; record 19 of 19); --release SIGNOFF PASS (31 checks); --record SIGNOFF PASS (30 checks) and runs/signoff.csv unchanged
 r13-dev-1-1.0,bec7dc3,3,final,60792,61.9,0,5.8,0,not run,27385.1,54.55,1.0 rebuilt in run r13-dev-1 from an empty build folder on a new machine: make final; flow's ECO figures (setup at SS; hold at FF); GDS differs from release-1.0.1's (5d36515a...); make eco1 then stopped in its edit (in_valid drives a hold buffer)
 r13-dev-1,bec7dc3 / b846d76,3,final,60496,30.5,0,7.7,0,pass,27385.1,54.03,release 1.3 development build from an empty build folder: make r13-cts r13-global-route r13-route r13 then checks reports handoff; signoff --record SIGNOFF PASS (30 checks); --release and plain SIGNOFF PASS (31 checks; record 19 of 19); full-load standard-cell power 27.942 mW; ir 1.356%
+release-1.3-1.0,7f98017,3,final,60799,61.5,0,5.8,0,not run,27385.1,54.55,release run of 1.3: 1.0 in a clean clone of 7f98017 with an empty build folder: make global-route route final; flow's ECO figures (setup at SS; hold at FF); GDS 0ce8fc16... equals neither release 1.0's nor r13-dev-1's 1.0 (5d36515a...)
+release-1.3,7f98017,3,final,60496,30.5,0,7.7,0,pass,27385.1,54.03,release run of 1.3 in the same clone and folder: make r13-cts r13-route r13 then checks; make r13-signoff-release stopped for want of 1.0's idle power; make idle-power then make r13-signoff-release: routed database and GDS equal r13-dev-1's; --release SIGNOFF PASS (30 checks; record 19 of 19; lock N/A in the clone)

@@ -3,7 +3,12 @@
 ## 1.3
 
 Signed off by development build `r13-dev-1` (README, Release 1.3;
-runs/r13-dev.rst); no clean-clone release run yet.
+runs/r13-dev.rst). Release run `release-1.3`, a clean clone of 7f98017,
+rebuilt its routed database and GDS byte for byte (runs/release-1.3.rst).
+
+- Flow: the power breakdown depends on the target that writes its
+  baseline's idle-power outputs (`LP_BASELINE_REPORTS`).
+- Specification, Status: the rows of `bad_phase` and `stream_end`.
 
 - Abort repair: an abort that keeps the bank phase (`in_valid` low or `park`
   set inside a block, an `in_sob` inside a block at its phase, a stray word)

@@ -14,8 +14,11 @@ the blocks they hold whole (specification, Malformed input and abort). It is
 laid out afresh with release 1.2's flow and is **signed off** by development
 build `r13-dev-1` at commit b846d76 (Release 1.3 below): `signoff run
 signoff/ocmulgee_sdfec_r13.toml` ended SIGNOFF PASS, recorded and under
-`--release`, with latency 1,093 cycles and 16 code bits a cycle. No
-clean-clone release run of 1.3 has been made yet.
+`--release`, with latency 1,093 cycles and 16 code bits a cycle. Its
+release run `release-1.3`, a clean clone of commit 7f98017 with an empty
+build folder, built the same routed database and GDS, byte for byte, and
+its `--release` run ended SIGNOFF PASS with 30 checks passed, `record` 19 of
+19 (runs/release-1.3.rst).
 
 Release 1.1 adds status bit 7, `parked_input`, as an ECO on the routed 1.0
 database and is signed off: SIGNOFF PASS under its own configuration
@@ -394,11 +397,27 @@ with 1.0's final database, and its power breakdown compares with 1.0.
 
 Open in release 1.3:
 
-- No clean-clone release run: the development build ran in the project's
-  checkout, from an empty build folder.
-- Releases 1.0.1, 1.1 and 1.2 do not rebuild as recorded on this machine:
-  the 1.0 layout differs from release 1.0's, and `make eco1` stops (above).
-  Their configurations and records are unchanged.
+- Release run `release-1.3` (runs/release-1.3.rst): a clean clone of
+  7f98017, empty build folder, bare environment, 8 threads. The 1.3 routed
+  database and GDS equal r13-dev-1's byte for byte; `--release` ended
+  SIGNOFF PASS, 30 checks passed (`lock` not applicable in a clone without
+  the locked limits beside it; it passes in the project's checkout).
+  `make r13-signoff-release` first stopped in the power breakdown, for want
+  of 1.0's idle-power outputs, and went on after `make idle-power`. The
+  flow now names that dependency (commit c7cb6a5); one call from an empty
+  folder has not been run since.
+- Releases 1.0.1, 1.1 and 1.2 do not rebuild as recorded on this machine,
+  and the 1.0 flow does not repeat on it: the release run's 1.0 GDS
+  (0ce8fc16...) equals neither release 1.0's (3818774e...) nor r13-dev-1's
+  1.0 (5d36515a...), built from the same files. A repeat from synthesis to
+  global route gave the release run's databases byte for byte, so the
+  difference starts in the detailed route or the ECO stage (their figures
+  before repair differ: setup +60.2 against +63.8 ps). A repeat of the
+  detailed route was not finished. `make eco1` stops on r13-dev-1's 1.0
+  layout because `in_valid` drives a hold cell (`u_input/hold4937`,
+  HB4xp67) beside its buffer, which the edit's port rule refuses, so 1.1
+  and 1.2 were not built here. Their configurations and records are
+  unchanged.
 - Weaknesses: the flavour stage's clock trim, the leaf split and the second
   ECO round were set from 1.2's layout and ran unchanged here; hold at FF is
   +7.7 ps against +5 ps. Two hand-made mutants of the drop logic pass all
@@ -519,8 +538,8 @@ The test command is `make test`, which `.ci/run` calls. It runs:
   blocks) and its failure on six broken inputs (`make
   row-trace-test-broken`).
 
-A clean-checkout CI run (`.ci/run` with an empty HOME, 6 threads) took 28
-minutes at commit 168efb9, beside two layout runs.
+A clean-checkout CI run (`.ci/run` with an empty HOME, 6 threads) took 37
+minutes at commit c7cb6a5, beside the release run of 1.3.
 
 `make signoff` rebuilds everything from a clean checkout: the flow to GDS
 with the ECO stage (`make final`), the tie check, the flush test on the final
@@ -697,8 +716,17 @@ Closed in release 1.3:
   of a clear, a stopped `ring_clk`) and to the clocking document (the
   macros' clock one level above their leaf; the tree of 1.2 and 1.3).
 
-Open in release 1.3: see Release 1.3 (no clean-clone release run; 1.0.1,
-1.1 and 1.2 do not rebuild as recorded on this machine).
+- the release run `release-1.3`: the 1.3 layout rebuilt byte for byte from
+  a clean clone and signed off under `--release` (runs/release-1.3.rst);
+- the row-write test: every row write of the 12 bench runs against the bank
+  schedule of the model's blocks; it catches the two mutants of the drop
+  masks that pass the bench (verification document, Row writes of release
+  1.3);
+- the Status table's rows of `bad_phase` and `stream_end` now say what sets
+  each bit, as the abort and stream-end rules do.
+
+Open in release 1.3: see Release 1.3 (1.0.1, 1.1 and 1.2 do not rebuild as
+recorded on this machine, and the 1.0 flow does not repeat on it).
 
 Open:
 
