@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/ocmulgee_sdfec.toml
 .PHONY: test model-test vectors-check unit-test signoff-ci signoff-early model signoff signoff-record
 
 # The CI test command
-test: model-test vectors-check unit-test reset4-test reset4-test-broken signoff-ci tie-check tie-check-selftest place-check signoff-early floorplan-check scan-test power-sources-check reports-selftest liberty-order-test eco1-sources signoff-eco1-ci signoff-lp-ci signoff-r13-ci ring-reset-test ring-reset-test-broken row-trace-test row-trace-test-broken
+test: model-test vectors-check unit-test reset4-test reset4-test-broken signoff-ci tie-check tie-check-selftest place-check signoff-early floorplan-check scan-test power-sources-check reports-selftest liberty-order-test eco1-sources signoff-eco1-ci signoff-lp-ci signoff-r13-ci ring-reset-test ring-reset-test-broken row-trace-test row-trace-test-broken phase-rule-test phase-rule-test-broken
 
 model-test:
 	$(PYTHON) -m pytest -q model/tests
@@ -84,6 +84,18 @@ row-trace-test: r13-sources
 
 row-trace-test-broken: r13-sources
 	bash tb/row_trace/run_row_trace_broken.sh $(R13_FILE_LIST)
+
+# The phase rule with blocks pending for it at two phases (an in_sob inside a block
+# at another phase, then a drop) on the sources of releases 1.0, 1.1 (and 1.2) and
+# 1.3 against the model, and the test's failure on the rule's other reading
+.PHONY: phase-rule-test phase-rule-test-broken
+phase-rule-test: eco1-sources r13-sources
+	bash tb/phase_rule/run_phase_rule.sh 1.0 rtl/sdfec_files.f
+	bash tb/phase_rule/run_phase_rule.sh 1.1 $(ECO1_FILE_LIST)
+	bash tb/phase_rule/run_phase_rule.sh 1.3 $(R13_FILE_LIST)
+
+phase-rule-test-broken: r13-sources
+	bash tb/phase_rule/run_phase_rule_broken.sh 1.3 $(R13_FILE_LIST)
 
 # Four-state reset simulation of the RTL (Icarus), and its failure on broken copies
 .PHONY: reset4-test reset4-test-broken

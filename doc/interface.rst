@@ -139,9 +139,9 @@ fixed as follows:
 - ``in_sob`` on word 1 to 127 of a block aborts the stream and starts a new
   one at that word. The block being received is dropped; at a phase other than
   the block's, every pending block is cancelled.
-- ``in_sob`` after a gap that is not a multiple of 4, with blocks pending,
-  aborts the stream, cancels every pending block and starts a new stream; with
-  no block pending it starts a new stream without an abort.
+- ``in_sob`` outside a block at a phase other than that of the newest pending
+  block aborts the stream, cancels every pending block and starts a new
+  stream; with no block pending it starts a new stream without an abort.
 - ``park`` set during a block is taken as ``in_valid`` low, and the block is
   dropped.
 - A valid word while ``park`` is in force is dropped and sets the status bit

@@ -327,6 +327,34 @@ The test covers row writes only. Diagonal reads, write-backs and output reads
 are not traced; their drop and cancel are checked through the ports by the
 bench.
 
+Phase rule with two pending phases
+----------------------------------
+
+An ``in_sob`` inside a block at another phase cancels every pending block and
+starts a new stream at once, so for up to five cycles the blocks pending for
+the phase rule hold two phases. The rule reads the newest pending block's
+phase (specification, Malformed input and abort). The bench vectors do not
+reach that window, so ``tb/phase_rule/run_phase_rule.sh VERSION FILE_LIST``
+runs the sign-off bench on a case of its own, which
+``tb/phase_rule/gen_phase_rule_case.py`` writes from the model of that
+release into the build folder. Each of its eight parts follows a ring read:
+block A starts in cycle n, an ``in_sob`` in n + 1 inside A at another phase
+cancels A (pending for the rule up to n + 6) and starts block B, ``in_valid``
+low in n + 2 drops B (pending up to n + 7), and block C starts in n + 3 to
+n + 10. C is a ``bad_phase`` abort in n + 3, n + 4, n + 6 and n + 7, at a
+phase other than B's, and not in n + 5, at B's phase but not A's, nor from
+n + 8. The generator stops unless the model gives these cycles and unless the
+reading against any pending block differs from it in the part of n + 5 alone.
+The ring reads expect status 00, 3f, 1f, 3b, 1f, 3f, 1b, 1b and 1b.
+
+``make phase-rule-test`` runs it on the sources of releases 1.0, 1.1 (the
+1.2 function) and 1.3, which all pass. ``make phase-rule-test-broken``
+writes the expected status under the reading against any pending block and
+passes only if the 1.3 bench then fails on one ring read alone, the part of
+n + 5, expecting 3f and reading 3b. The model's test
+``test_phase_rule_reads_the_newest_pending_block`` runs the same parts at
+release 1.3.
+
 Scan chain flush test
 ---------------------
 

@@ -447,7 +447,7 @@ Each of the following, seen at the port in cycle ``t``, aborts the stream:
      - ``bad_sob``
      - none
      - words are ignored until the next ``in_sob``
-   * - ``in_sob`` at a phase that differs from that of blocks still pending
+   * - ``in_sob`` at a phase other than that of the newest pending block
      - ``bad_phase``
      - every pending block
      - the ``in_sob`` starts a new stream at ``t``
@@ -473,8 +473,11 @@ whose last chunk was read by ``t + 1`` are still decoded (either can set
 ``decode_fail``), but their results are not sent. A block is pending from its
 ``in_sob`` until its last output word. The blocks pending at an abort in cycle
 ``t``, dropped and cancelled ones included, count as pending for the phase rule
-up to port cycle ``t + 5``. An ``in_sob`` at a new phase with no block pending
-starts a new stream without an abort.
+up to port cycle ``t + 5``. The newest pending block is the one whose
+``in_sob`` came last, so after an ``in_sob`` inside a block at another phase the
+rule reads the new block's phase, not that of the blocks that it cancelled. An
+``in_sob`` at a new phase with no block pending starts a new stream without an
+abort.
 
 The architecture plan resynchronized at the next ``in_sob`` without saying which
 access gives way; after a gap that is not a multiple of 4, old output reads and
@@ -505,8 +508,8 @@ the ring.
      - ``in_sob`` out of place
    * - 2
      - ``bad_phase``
-     - ``in_sob`` outside a block at a phase other than that of blocks still
-       pending
+     - ``in_sob`` outside a block at a phase other than that of the newest
+       pending block
    * - 3
      - ``stream_end``
      - no ``in_sob`` within 142 cycles after a block's last word, unless an
@@ -678,8 +681,8 @@ Test plan
 ---------
 
 Each case below is run by the testbench, by the model's own tests, by the ring
-reset test, by the row-write test or by the unit bench of the reliability unit. The bench cases are
-those of the current release's vectors.
+reset test, by the row-write test, by the phase-rule test or by the unit bench of the
+reliability unit. The bench cases are those of the current release's vectors.
 
 .. list-table::
    :header-rows: 1
@@ -707,6 +710,10 @@ those of the current release's vectors.
        dropped or cancelled block from ``t + 2``, and the next block in a dropped
        block's slot
      - row-write test
+   * - an ``in_sob`` inside a block at another phase, then a drop, then an ``in_sob``
+       3 to 10 cycles later: a phase abort only at a phase other than the new block's,
+       up to ``t + 5`` of the drop
+     - phase-rule test, model tests
    * - ring writes and reads, a configuration change between streams
      - bench ``ring``
    * - magnitudes all 7 and all 0, ``alpha`` 0 and 16

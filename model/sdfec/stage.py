@@ -230,8 +230,12 @@ class RunState:
         self.ignore_until = -1
 
 
-def _pending_phases(state, t):
-    return {stream.phase for stream in state.streams if stream.pending(t)}
+def _newest_pending_phase(state, t):
+    """Phase of the newest block pending in cycle t for the phase rule, None without one."""
+    for stream in reversed(state.streams):
+        if stream.pending(t):
+            return stream.phase
+    return None
 
 
 def _abort(state, t, bit, keep_phase=True):
@@ -325,7 +329,7 @@ def _cycle(state, t, valid, sob, data):
         if state.current is not None and (t - state.last_end - 1) % 4 == 0:
             _start_block(state, t, data, False)
             return
-        if any(phase != t % 4 for phase in _pending_phases(state, t)):
+        if _newest_pending_phase(state, t) not in (None, t % 4):
             _abort(state, t, BAD_PHASE, False)
         _start_block(state, t, data, True)
     elif valid:

@@ -198,6 +198,22 @@ def test_whole_blocks_keep_the_phase_after_t_plus_5(few):
     assert sorted(result.outputs) == list(range(t + 9 + L, t + 9 + L + WORDS))
 
 
+@pytest.mark.parametrize("delay", [3, 4, 5, 6, 7, 8, 9, 10])
+def test_phase_rule_reads_the_newest_pending_block(delay, few):
+    # block A starts in cycle 0; an in_sob in cycle 1, inside A at another phase, cancels
+    # A (pending for the phase rule up to cycle 6) and starts block B; in_valid low in
+    # cycle 2 drops B (pending up to cycle 7). An in_sob in cycle `delay` is a bad_phase
+    # abort only at a phase other than B's, the newest pending block's, up to cycle 7.
+    lines = block_lines(few[0])[:1] + block_lines(few[1])[:1] + idle_lines(delay - 2)
+    lines += block_lines(few[2]) + idle_lines(L + WORDS)
+    result = run(lines)
+    phase_aborts = [cycle for cycle, bit in result.events if bit == stage.BAD_PHASE]
+    assert phase_aborts == ([delay] if delay <= 7 and delay % 4 != 1 else [])
+    assert [event for event in result.events if event[1] in (stage.BAD_VALID, stage.BAD_SOB)] == \
+        [(1, stage.BAD_SOB), (2, stage.BAD_VALID)]
+    assert sorted(result.outputs) == list(range(delay + L, delay + L + WORDS))
+
+
 def test_diagonal_of_a_dropped_block_decoded_up_to_t_plus_1():
     # diagonal (n, 0) reads its last chunk in word 121's cycle; in_valid low at word
     # 120 (t + 1) lets it decode and fail, at word 119 (t + 2) it is not decoded

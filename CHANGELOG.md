@@ -9,6 +9,12 @@ rebuilt its routed database and GDS byte for byte (runs/release-1.3.rst).
 - Flow: the power breakdown depends on the target that writes its
   baseline's idle-power outputs (`LP_BASELINE_REPORTS`).
 - Specification, Status: the rows of `bad_phase` and `stream_end`.
+- The phase rule reads the phase of the newest pending block, as the RTL of
+  every release does: specification (Malformed input and abort, Status),
+  interface document (Stream protocol) and model notes; the model's rule
+  (all releases; the committed vectors are unchanged), a model test, and
+  the phase-rule test (`tb/phase_rule`) on the 1.0, 1.1 and 1.3 sources with
+  its failure on the rule's other reading; in CI.
 
 - Abort repair: an abort that keeps the bank phase (`in_valid` low or `park`
   set inside a block, an `in_sob` inside a block at its phase, a stray word)

@@ -536,7 +536,11 @@ The test command is `make test`, which `.ci/run` calls. It runs:
 - the row-write test on the 1.3 sources (`make row-trace-test`: every row
   write of the 12 bench runs against the bank schedule of the model's
   blocks) and its failure on six broken inputs (`make
-  row-trace-test-broken`).
+  row-trace-test-broken`);
+- the phase-rule test on the 1.0, 1.1 and 1.3 sources (`make
+  phase-rule-test`: blocks pending for the phase rule at two phases, after
+  an `in_sob` inside a block at another phase and a drop) and its failure on
+  the rule's other reading (`make phase-rule-test-broken`).
 
 A clean-checkout CI run (`.ci/run` with an empty HOME, 6 threads) took 37
 minutes at commit c7cb6a5, beside the release run of 1.3.
