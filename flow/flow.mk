@@ -61,8 +61,11 @@ floorplan: $(FLOW_OUT)/2_floorplan.odb
 slices: $(FLOW_OUT)/3_slices.odb
 place: $(FLOW_OUT)/4_place.odb
 
-# Liberty copies
-$(FLOW_LIB)/unpacked: $(FLOW_LIB_DIR)/unpack_liberty.sh
+# Liberty copies, made again when the script or the kit's folder changes
+$(FLOW_LIB)/unpacked.digest: FORCE
+	$(call write_digest,$(FLOW_LIB_DIR)/unpack_liberty.sh,FLOW_HOME)
+
+$(FLOW_LIB)/unpacked: $(FLOW_LIB)/unpacked.digest
 	$(FLOW_LIB_DIR)/unpack_liberty.sh $(FLOW_HOME)/platforms/asap7 $(FLOW_LIB)
 	touch $@
 
