@@ -246,8 +246,11 @@ POWER_SOURCES = signoff/ocmulgee_sdfec.power.toml
 power-sources: $(FLOW_OUT)/2_floorplan.odb
 	env POWER_SOURCES_OUT=$(POWER_SOURCES) $(OPENROAD) $(FLOW_LIB_DIR)/power_sources.tcl
 
-$(FLOW_OUT)/power_sources.toml: $(FLOW_OUT)/2_floorplan.odb $(FLOW_LIB_DIR)/power_sources.tcl \
-  $(BLOCK_FLOORPLAN) $(FLOW_SETUP)
+$(FLOW_OUT)/power_sources.digest: $(FLOW_OUT)/2_floorplan.odb FORCE
+	$(call write_digest,$(FLOW_OUT)/2_floorplan.odb $(FLOW_LIB_DIR)/power_sources.tcl $(BLOCK_FLOORPLAN) \
+	  $(OPENROAD_COMMON),)
+
+$(FLOW_OUT)/power_sources.toml: $(FLOW_OUT)/power_sources.digest
 	$(call run_stage,power_sources,env POWER_SOURCES_OUT=$@ $(OPENROAD) $(FLOW_LIB_DIR)/power_sources.tcl)
 
 power-sources-check: $(FLOW_OUT)/power_sources.toml

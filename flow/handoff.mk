@@ -76,6 +76,17 @@ endef
 
 .PHONY: handoff handoff-check handoff-gds-check handoff-check-selftest liberty-order-test
 
+# A step that reads committed scripts or constraints reruns when the content of
+# one of its inputs changes, not its date: each has a digest of its inputs
+# (write_digest of flow/flow.mk) in HANDOFF_DIGESTS. .PRECIOUS names the patterns
+# of the rules that write them, which make would otherwise delete
+HANDOFF_DIGESTS := $(HANDOFF_WORK)/digests
+# The mode files source the sign-off command's SDC procedures
+HANDOFF_SDC_COMMON := /opt/signoff/sdc.tcl
+.PRECIOUS: $(HANDOFF_DIGESTS)/constraints_%.digest $(HANDOFF_DIGESTS)/integrator_sdc_%.digest \
+  $(HANDOFF_DIGESTS)/timing_model_%.digest $(HANDOFF_DIGESTS)/liberty_supply_pins_%.digest \
+  $(HANDOFF_DIGESTS)/liberty_order_%.digest
+
 # One OpenROAD session at a time, each on 4 threads
 .NOTPARALLEL: handoff handoff-check handoff-check-selftest
 
@@ -92,14 +103,20 @@ $(HANDOFF_GDS).sha256: $(HANDOFF_GDS)
 	cd $(@D) && sha256sum $(notdir $<) > $(notdir $@).new && mv $(notdir $@).new $(notdir $@)
 
 # Abstract: OpenROAD's, then the supply straps as pins and the obstructions
-$(HANDOFF_WORK)/lef/facts.txt: $(HANDOFF_ODB) $(HANDOFF_SCRIPTS)/abstract_lef.tcl $(HANDOFF_SCRIPTS)/handoff_common.tcl
+$(HANDOFF_DIGESTS)/abstract_lef.digest: FORCE
+	$(call write_digest,$(HANDOFF_ODB) $(HANDOFF_SCRIPTS)/abstract_lef.tcl $(HANDOFF_SCRIPTS)/handoff_common.tcl,)
+
+$(HANDOFF_WORK)/lef/facts.txt: $(HANDOFF_DIGESTS)/abstract_lef.digest
 	$(call handoff_step,$(HANDOFF_WORK)/logs/abstract_lef.log,env HANDOFF_ODB=$(HANDOFF_ODB) \
 	  HANDOFF_RAW_LEF=$(HANDOFF_WORK)/lef/raw.lef HANDOFF_LEF_FACTS=$@ \
 	  openroad -threads 4 -no_init -exit $(HANDOFF_SCRIPTS)/abstract_lef.tcl)
 
-$(HANDOFF_LEF): $(HANDOFF_WORK)/lef/facts.txt $(HANDOFF_SCRIPTS)/abstract_lef_post.py
+$(HANDOFF_DIGESTS)/abstract_lef_post.digest: $(HANDOFF_WORK)/lef/facts.txt FORCE
+	$(call write_digest,$(HANDOFF_WORK)/lef/raw.lef $(HANDOFF_WORK)/lef/facts.txt $(HANDOFF_SCRIPTS)/abstract_lef_post.py,)
+
+$(HANDOFF_LEF): $(HANDOFF_DIGESTS)/abstract_lef_post.digest
 	$(call handoff_step,$(HANDOFF_WORK)/logs/abstract_lef_post.log,$(PYTHON) $(HANDOFF_SCRIPTS)/abstract_lef_post.py \
-	  $(HANDOFF_WORK)/lef/raw.lef $< $@.new)
+	  $(HANDOFF_WORK)/lef/raw.lef $(HANDOFF_WORK)/lef/facts.txt $@.new)
 	@mv $@.new $@
 
 $(HANDOFF_NETLIST): $(HANDOFF_NETLIST_SOURCE)
@@ -121,44 +138,64 @@ $(HANDOFF_PARASITICS): $(HANDOFF_SPEF)
 	@mv $@.new $@
 
 # Constraints: the mode's SDC resolved on the routed block, then cut to the ports
-$(HANDOFF_WORK)/sdc/%_written.sdc: $(FLOW_CONSTRAINTS)/$(HANDOFF_DESIGN)_%.sdc $(HANDOFF_ODB) $(HANDOFF_SPEF) \
-    $(HANDOFF_SCRIPTS)/mode_constraints.tcl $(HANDOFF_SCRIPTS)/handoff_common.tcl
+$(HANDOFF_DIGESTS)/constraints_%.digest: FORCE
 	$(handoff_need_setup)
+	$(call write_digest,$(FLOW_CONSTRAINTS)/$(HANDOFF_DESIGN)_$*.sdc $(HANDOFF_SDC_COMMON) $(HANDOFF_ODB) $(HANDOFF_SPEF) \
+	  $(HANDOFF_SCRIPTS)/mode_constraints.tcl $(HANDOFF_SCRIPTS)/handoff_common.tcl $(FLOW_SETUP),FLOW_HOME)
+
+$(HANDOFF_WORK)/sdc/%_written.sdc: $(HANDOFF_DIGESTS)/constraints_%.digest
 	$(call handoff_step,$(HANDOFF_WORK)/logs/constraints_$*.log,env FLOW_CORNERS="slow fast" HANDOFF_MODE=$* \
-	  HANDOFF_SDC=$< HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_WRITTEN_SDC=$@ \
+	  HANDOFF_SDC=$(FLOW_CONSTRAINTS)/$(HANDOFF_DESIGN)_$*.sdc HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_WRITTEN_SDC=$@ \
 	  HANDOFF_ARRIVAL=$(HANDOFF_WORK)/sdc/$*_arrival.txt $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/mode_constraints.tcl)
 
-$(HANDOFF_OUT)/$(HANDOFF_DESIGN)_%.sdc: $(HANDOFF_WORK)/sdc/%_written.sdc $(HANDOFF_NETLIST_SOURCE) \
-    $(HANDOFF_SCRIPTS)/integrator_sdc.py $(HANDOFF_SCRIPTS)/handoff_check.py
+$(HANDOFF_DIGESTS)/integrator_sdc_%.digest: $(HANDOFF_WORK)/sdc/%_written.sdc FORCE
+	$(call write_digest,$(HANDOFF_WORK)/sdc/$*_written.sdc $(HANDOFF_WORK)/sdc/$*_arrival.txt \
+	  $(FLOW_CONSTRAINTS)/$(HANDOFF_DESIGN)_$*.sdc $(HANDOFF_NETLIST_SOURCE) $(HANDOFF_SCRIPTS)/integrator_sdc.py \
+	  $(HANDOFF_SCRIPTS)/handoff_check.py,HANDOFF_RUN)
+
+$(HANDOFF_OUT)/$(HANDOFF_DESIGN)_%.sdc: $(HANDOFF_DIGESTS)/integrator_sdc_%.digest
 	$(call handoff_step,$(HANDOFF_WORK)/logs/integrator_sdc_$*.log,$(PYTHON) $(HANDOFF_SCRIPTS)/integrator_sdc.py \
-	  --written $< --arrival $(HANDOFF_WORK)/sdc/$*_arrival.txt --mode $* \
+	  --written $(HANDOFF_WORK)/sdc/$*_written.sdc --arrival $(HANDOFF_WORK)/sdc/$*_arrival.txt --mode $* \
 	  --source $(FLOW_CONSTRAINTS)/$(HANDOFF_DESIGN)_$*.sdc --run $(HANDOFF_RUN) \
 	  --netlist $(HANDOFF_NETLIST_SOURCE) --module $(HANDOFF_DESIGN) --output $@.new)
 	@mv $@.new $@
 
 # Timing models: the model mode's SDC without its driving cell, one OpenROAD
 # session a corner with only that corner's libraries, then VDD and VSS as pg_pins
-$(HANDOFF_WORK)/model/model.sdc: $(FLOW_CONSTRAINTS)/$(HANDOFF_DESIGN)_$(HANDOFF_MODEL_MODE).sdc $(HANDOFF_SCRIPTS)/model_sdc.py
-	$(call handoff_step,$(HANDOFF_WORK)/logs/model_sdc.log,$(PYTHON) $(HANDOFF_SCRIPTS)/model_sdc.py $< $@)
+$(HANDOFF_DIGESTS)/model_sdc.digest: FORCE
+	$(call write_digest,$(FLOW_CONSTRAINTS)/$(HANDOFF_DESIGN)_$(HANDOFF_MODEL_MODE).sdc $(HANDOFF_SCRIPTS)/model_sdc.py,)
 
-$(HANDOFF_WORK)/model/%.lib: $(HANDOFF_WORK)/model/model.sdc $(HANDOFF_ODB) $(HANDOFF_SPEF) \
-    $(HANDOFF_SCRIPTS)/timing_model.tcl $(HANDOFF_SCRIPTS)/handoff_common.tcl
+$(HANDOFF_WORK)/model/model.sdc: $(HANDOFF_DIGESTS)/model_sdc.digest
+	$(call handoff_step,$(HANDOFF_WORK)/logs/model_sdc.log,$(PYTHON) $(HANDOFF_SCRIPTS)/model_sdc.py \
+	  $(FLOW_CONSTRAINTS)/$(HANDOFF_DESIGN)_$(HANDOFF_MODEL_MODE).sdc $@)
+
+$(HANDOFF_DIGESTS)/timing_model_%.digest: $(HANDOFF_WORK)/model/model.sdc FORCE
 	$(handoff_need_setup)
+	$(call write_digest,$(HANDOFF_WORK)/model/model.sdc $(HANDOFF_SDC_COMMON) $(HANDOFF_ODB) $(HANDOFF_SPEF) \
+	  $(HANDOFF_SCRIPTS)/timing_model.tcl $(HANDOFF_SCRIPTS)/handoff_common.tcl $(FLOW_SETUP),FLOW_HOME handoff_corner_$*)
+
+$(HANDOFF_WORK)/model/%.lib: $(HANDOFF_DIGESTS)/timing_model_%.digest
 	$(call handoff_step,$(HANDOFF_WORK)/logs/timing_model_$*.log,env FLOW_CORNERS=$(handoff_corner_$*) \
-	  HANDOFF_SDC=$< HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_SPEF) \
+	  HANDOFF_SDC=$(HANDOFF_WORK)/model/model.sdc HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_SPEF) \
 	  HANDOFF_LIBRARY=$(HANDOFF_DESIGN)_$* HANDOFF_LIB=$@ $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/timing_model.tcl)
 
-$(HANDOFF_WORK)/supply/%.lib: $(HANDOFF_WORK)/model/%.lib $(HANDOFF_SCRIPTS)/liberty_supply_pins.py
+$(HANDOFF_DIGESTS)/liberty_supply_pins_%.digest: $(HANDOFF_WORK)/model/%.lib FORCE
+	$(call write_digest,$(HANDOFF_WORK)/model/$*.lib $(HANDOFF_SCRIPTS)/liberty_supply_pins.py,)
+
+$(HANDOFF_WORK)/supply/%.lib: $(HANDOFF_DIGESTS)/liberty_supply_pins_%.digest
 	@mkdir -p $(@D)
 	$(call handoff_step,$(HANDOFF_WORK)/logs/liberty_supply_pins_$*.log,$(PYTHON) \
-	  $(HANDOFF_SCRIPTS)/liberty_supply_pins.py $< $@.new)
+	  $(HANDOFF_SCRIPTS)/liberty_supply_pins.py $(HANDOFF_WORK)/model/$*.lib $@.new)
 	@mv $@.new $@
 
 # The writer's order of timing groups changes between sessions: the view is
 # written in the canonical order of liberty_order.py
-$(HANDOFF_OUT)/$(HANDOFF_DESIGN)_%.lib: $(HANDOFF_WORK)/supply/%.lib $(HANDOFF_SCRIPTS)/liberty_order.py
+$(HANDOFF_DIGESTS)/liberty_order_%.digest: $(HANDOFF_WORK)/supply/%.lib FORCE
+	$(call write_digest,$(HANDOFF_WORK)/supply/$*.lib $(HANDOFF_SCRIPTS)/liberty_order.py,)
+
+$(HANDOFF_OUT)/$(HANDOFF_DESIGN)_%.lib: $(HANDOFF_DIGESTS)/liberty_order_%.digest
 	$(call handoff_step,$(HANDOFF_WORK)/logs/liberty_order_$*.log,$(PYTHON) \
-	  $(HANDOFF_SCRIPTS)/liberty_order.py $< $@.new)
+	  $(HANDOFF_SCRIPTS)/liberty_order.py $(HANDOFF_WORK)/supply/$*.lib $@.new)
 	@mv $@.new $@
 
 .PRECIOUS: $(HANDOFF_WORK)/sdc/%_written.sdc $(HANDOFF_WORK)/model/%.lib $(HANDOFF_WORK)/supply/%.lib

@@ -279,9 +279,14 @@ lp-signoff-release: $(LP_FROZEN_BUILD) lp lp-checks lp-reports lp-handoff lp-mac
 LP_MACRO_VIEWS := $(LP_OUT)/macro_views
 LP_KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-$(LP_MACRO_VIEWS)/%.lib: $(LP_KIT_LIB)/%.lib flow/power/macro_power_views.py
+$(LP_MACRO_VIEWS)/%.digest: FORCE
+	$(call write_digest,$(LP_KIT_LIB)/$*.lib flow/power/macro_power_views.py,)
+
+$(LP_MACRO_VIEWS)/%.lib: $(LP_MACRO_VIEWS)/%.digest
 	@mkdir -p $(@D)
-	$(PYTHON) flow/power/macro_power_views.py $< $@
+	$(PYTHON) flow/power/macro_power_views.py $(LP_KIT_LIB)/$*.lib $@
+
+.PRECIOUS: $(LP_MACRO_VIEWS)/%.digest
 
 .PHONY: lp-macro-views
 lp-macro-views: $(LP_MACRO_VIEWS)/fakeram_256x128.lib $(LP_MACRO_VIEWS)/fakeregfile_64x64.lib

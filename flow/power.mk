@@ -52,6 +52,12 @@ endef
 .PHONY: idle-power idle-power-selftest power-force
 power-force:
 
+# A step reruns when the content of one of its inputs changes, not its date:
+# each has a digest of its inputs (write_digest of flow/flow.mk); .PRECIOUS names
+# the patterns of the rules that write them, which make would otherwise delete
+POWER_DIGESTS := $(POWER_OUT)/digests
+.PRECIOUS: $(POWER_DIGESTS)/%.vcd.digest $(POWER_DIGESTS)/%.power.digest
+
 idle-power: $(POWER_RESULTS) $(POWER_OUT)/database.txt
 	@mkdir -p $(dir $(POWER_REPORT))
 	$(PYTHON) flow/power/power_summary.py --period-ns $(POWER_PERIOD_NS) $(strip $(POWER_BOUNDS)) \
@@ -80,11 +86,17 @@ $(POWER_OUT)/database.txt: $(POWER_DATABASE) $(POWER_PARASITICS) power-force
 	@mv $@.new $@
 
 # Netlist and cell models for the simulation
-$(POWER_OUT)/netlist.v: $(POWER_DATABASE) flow/power/write_netlist.tcl
+$(POWER_DIGESTS)/netlist.digest: $(POWER_DATABASE) FORCE
+	$(call write_digest,$(POWER_DATABASE) flow/power/write_netlist.tcl,)
+
+$(POWER_OUT)/netlist.v: $(POWER_DIGESTS)/netlist.digest
 	$(call power_step,$(POWER_OUT)/netlist.log,env POWER_ODB=$(POWER_DATABASE) POWER_NETLIST=$@ \
 	  $(POWER_OPENROAD) flow/power/write_netlist.tcl)
 
-$(POWER_OUT)/cells.v: flow/power/cell_models.sh
+$(POWER_DIGESTS)/cells.digest: FORCE
+	$(call write_digest,flow/power/cell_models.sh,FLOW_LIB FLOW_HOME)
+
+$(POWER_OUT)/cells.v: $(POWER_DIGESTS)/cells.digest
 	$(call power_step,$(POWER_OUT)/cells.log,flow/power/cell_models.sh $(FLOW_LIB) $@)
 
 # Stimulus and the model's output words; NLRP must be the netlist's
@@ -93,22 +105,37 @@ $(POWER_OUT)/stim/nlrp.txt: power-force
 	@echo $(NLRP) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(POWER_OUT)/stim/windows.txt: $(POWER_OUT)/stim/nlrp.txt flow/power/power_stimulus.py $(POWER_MODEL_FILES)
+$(POWER_DIGESTS)/stim.digest: $(POWER_OUT)/stim/nlrp.txt FORCE
+	$(call write_digest,$(POWER_OUT)/stim/nlrp.txt flow/power/power_stimulus.py $(POWER_MODEL_FILES),)
+
+$(POWER_OUT)/stim/windows.txt: $(POWER_DIGESTS)/stim.digest
 	$(call power_step,$(POWER_OUT)/stim.log,$(PYTHON) flow/power/power_stimulus.py --nlrp $(NLRP) $(@D))
 
 # Activity bench on the netlist
-$(POWER_BENCH): $(POWER_OUT)/netlist.v $(POWER_OUT)/cells.v $(POWER_BENCH_FILES) $(POWER_MACRO_MODELS)
+$(POWER_DIGESTS)/bench.digest: $(POWER_OUT)/netlist.v $(POWER_OUT)/cells.v FORCE
+	$(call write_digest,$(POWER_OUT)/netlist.v $(POWER_OUT)/cells.v $(POWER_BENCH_FILES) $(POWER_MACRO_MODELS),)
+
+$(POWER_BENCH): $(POWER_DIGESTS)/bench.digest
 	$(call power_step,$(POWER_OUT)/bench_build.log,verilator --binary --timing --trace -j 4 \
 	  -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module sdfec_power_tb \
 	  --Mdir $(POWER_OUT)/obj -o sdfec_power_tb $(POWER_OUT)/netlist.v $(POWER_MACRO_MODELS) \
 	  -v $(POWER_OUT)/cells.v $(POWER_BENCH_FILES))
 
-$(POWER_OUT)/%.vcd: $(POWER_BENCH) $(POWER_OUT)/stim/windows.txt flow/power/simulate.sh
+# The bench is named by its inputs' digest, since a build's bytes need not repeat
+$(POWER_DIGESTS)/%.vcd.digest: $(POWER_BENCH) $(POWER_OUT)/stim/windows.txt FORCE
+	$(call write_digest,$(POWER_DIGESTS)/bench.digest $(POWER_OUT)/stim/windows.txt $(POWER_OUT)/stim/$*.stim \
+	  $(POWER_OUT)/stim/$*.expect flow/power/simulate.sh,POWER_PERIOD_NS)
+
+$(POWER_OUT)/%.vcd: $(POWER_DIGESTS)/%.vcd.digest
 	flow/power/simulate.sh $(POWER_BENCH) $(POWER_OUT)/stim $* $(POWER_PERIOD_NS) $(POWER_OUT)
 
 # Power of each workload
-$(POWER_OUT)/%.power: $(POWER_OUT)/%.vcd flow/power/power.tcl $(POWER_DATABASE) $(POWER_PARASITICS) $(POWER_SDC)
-	$(call power_step,$(POWER_OUT)/$*.power.log,env $(POWER_ENV) POWER_VCD=$< POWER_WORKLOAD=$* \
+$(POWER_DIGESTS)/%.power.digest: $(POWER_OUT)/%.vcd $(POWER_DATABASE) $(POWER_PARASITICS) FORCE
+	$(call write_digest,$(POWER_OUT)/$*.vcd flow/power/power.tcl $(POWER_DATABASE) $(POWER_PARASITICS) $(POWER_SDC) \
+	  /opt/signoff/sdc.tcl $(FLOW_SETUP),FLOW_LIB FLOW_HOME)
+
+$(POWER_OUT)/%.power: $(POWER_DIGESTS)/%.power.digest
+	$(call power_step,$(POWER_OUT)/$*.power.log,env $(POWER_ENV) POWER_VCD=$(POWER_OUT)/$*.vcd POWER_WORKLOAD=$* \
 	  POWER_RESULT=$@.new $(POWER_OPENROAD) flow/power/power.tcl)
 	@mv $@.new $@
 	@echo "idle-power: $* in $@"
