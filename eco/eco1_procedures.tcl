@@ -118,8 +118,9 @@ proc eco1::cone_net {block name leaves} {
 # An input port's signal after a buffer: a logic cell on the port net itself
 # fails sign-off's port-buffer rule. Where the port drives several buffers
 # (in_valid drives a repair buffer and a synthesized one), the one with the
-# fewest loads takes the new load; a port that drives anything but buffers
-# stops the ECO.
+# fewest loads takes the new load. Hold repair may put a delay cell (HB*) on
+# the port net too; it is a buffer, but the new load does not go behind its
+# delay. A port that drives anything else stops the ECO.
 proc eco1::port_net {block port} {
   set bterm [$block findBTerm $port]
   if {$bterm eq "NULL"} {
@@ -131,7 +132,11 @@ proc eco1::port_net {block port} {
       continue
     }
     set inst [$iterm getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[string match HB* $master]} {
+      continue
+    }
+    if {![string match BUF* $master]} {
       error "eco1: port $port drives [$inst getName], not a buffer"
     }
     foreach output [$inst getITerms] {
