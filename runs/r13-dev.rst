@@ -196,7 +196,8 @@ Not done
 - Releases 1.0.1, 1.1 and 1.2 do not rebuild as recorded on this machine
   (above); that is open.
 - DRC windows: the three sign-off runs drew the same 60 windows. Seeds 1 to
-  10 (``signoff run ... --only drc --seed N --out build/drc13/seed-N``)
-  brought the union to 205 of the 300, ``drc`` passing in all 11 draws
-  (``runs/r13-dev/r13-dev-1_drc_windows.txt``, runs/drc_windows.py); 95
-  windows were never read.
+  27 (``signoff run ... --only drc --seed N --out build/drc13/seed-N``; 11
+  to 27 on 2026-12-27) brought the union to 226 of the 300, ``drc``
+  passing in all 28 draws (``runs/r13-dev/r13-dev-1_drc_windows.txt``,
+  runs/drc_windows.py); 74 windows were never read, 62 of them at least
+  half over a macro (README, Release 1.3).

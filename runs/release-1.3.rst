@@ -108,8 +108,9 @@ run's logs).
 nor the 1.0 layout that r13-dev-1 built on this machine one session earlier
 from the same files (5d36515a...). The flow's ECO stage reads setup +60.2 ps
 and hold -5.0 ps before its repair (r13-dev-1's 1.0: +63.8 and -4.9 ps),
-+61.5 and +5.8 ps after it, with 60,799 cells. So the 1.0 flow does not
-repeat on this machine, while the 1.3 flow does.
++61.5 and +5.8 ps after it, with 60,799 cells. So two builds of 1.0 from
+the same files gave two layouts here, while the 1.3 flow repeated; the
+next section finds where.
 
 Where the 1.0 flow stops repeating
 ----------------------------------
@@ -123,6 +124,16 @@ global route's congestion table, which also equals release 1.0's committed
 excerpt. The placement (``4_place.odb``) equals that of a run of those
 stages at 4 threads as well. The first difference therefore lies in the
 detailed route or the ECO stage, whose figures before repair already
-differ. A repeat of the detailed route in ``det-try`` was stopped at 90% of
-its first pass to give the release run the machine; whether the 1.0
-detailed route repeats from equal inputs is not established.
+differ.
+
+On 2026-12-27, in the same clone and folder at ``FLOW_THREADS=8``, ``make
+route``, ``make eco`` and ``make final`` ran again from that global route.
+The detailed route (``7_route.odb``) is byte for byte the release run's, as
+is every violation count of its log. The ECO stage's extraction equals the
+release run's but for the SPEF's ``*DATE`` line; its figures before and
+after repair are the release run's (setup +60.2 ps and hold -5.0 ps before,
++61.5 and +5.8 ps after), and so are its database (``7_3_eco.odb``) and the
+GDS (0ce8fc16...). So the 1.0 flow repeats on this machine from the tree
+on, and synthesis repeats too; the figures before repair that differed were
+r13-dev-1's (+63.8 ps), whose databases are gone. What made r13-dev-1's 1.0
+differ is not known.

@@ -15,6 +15,17 @@ rebuilt its routed database and GDS byte for byte (runs/release-1.3.rst).
   (all releases; the committed vectors are unchanged), a model test, and
   the phase-rule test (`tb/phase_rule`) on the 1.0, 1.1 and 1.3 sources with
   its failure on the rule's other reading; in CI.
+- Flow: the Liberty copies, the idle-power steps, the hand-off steps, the
+  supply feed points and the 1.2 macro views rerun on their inputs'
+  content, not their dates (digests, as the stages have). A fresh checkout
+  beside a kept build folder had redone the whole 1.0 flow.
+- Release 1.1 edit: the port rule passes over hold repair's delay cells
+  (HB*) on an input port's net, so `make eco1` builds 1.1 on a 1.0 layout
+  whose `in_valid` drives one.
+- Runs: `r13-one-call` (one `make r13-signoff-release` beside kept layouts,
+  SIGNOFF PASS under `--release`); the 1.0 flow repeated from the release
+  run's tree to the GDS (`det-try`); DRC draws of the 1.3 GDS up to seed 27
+  (226 of 300 windows read).
 
 - Abort repair: an abort that keeps the bank phase (`in_valid` low or `park`
   set inside a block, an `in_sob` inside a block at its phase, a stray word)

@@ -364,9 +364,10 @@ figures to `runs/signoff.csv` (commit b846d76). At the same commit,
 
 On this machine the 1.0 layout comes out otherwise than release 1.0's from
 the same commit (another GDS digest, a hold buffer behind the `in_valid`
-port), and `make eco1` stops in its edit, which expects release 1.0's
-layout. So 1.3's `frozen` check compares pins, their order and the outline
-with 1.0's final database, and its power breakdown compares with 1.0.
+port). So 1.3's `frozen` check compares pins, their order and the outline
+with 1.0's final database, and its power breakdown compares with 1.0. The
+1.1 edit (`make eco1`) stopped on that layout until its port rule passed
+over hold repair's delay cells (commit 49fc286); it now builds 1.1 on it.
 
 ![Routed layout, development build r13-dev-1](runs/r13-dev/r13-dev-1_final_routed.png)
 
@@ -404,20 +405,31 @@ Open in release 1.3:
   the locked limits beside it; it passes in the project's checkout).
   `make r13-signoff-release` first stopped in the power breakdown, for want
   of 1.0's idle-power outputs, and went on after `make idle-power`. The
-  flow now names that dependency (commit c7cb6a5); one call from an empty
-  folder has not been run since.
-- Releases 1.0.1, 1.1 and 1.2 do not rebuild as recorded on this machine,
-  and the 1.0 flow does not repeat on it: the release run's 1.0 GDS
-  (0ce8fc16...) equals neither release 1.0's (3818774e...) nor r13-dev-1's
-  1.0 (5d36515a...), built from the same files. A repeat from synthesis to
-  global route gave the release run's databases byte for byte, so the
-  difference starts in the detailed route or the ECO stage (their figures
-  before repair differ: setup +60.2 against +63.8 ps). A repeat of the
-  detailed route was not finished. `make eco1` stops on r13-dev-1's 1.0
-  layout because `in_valid` drives a hold cell (`u_input/hold4937`,
-  HB4xp67) beside its buffer, which the edit's port rule refuses, so 1.1
-  and 1.2 were not built here. Their configurations and records are
-  unchanged.
+  flow now names that dependency (commit c7cb6a5). Run `r13-one-call`
+  (runs/r13-one-call.rst), a clean clone of 49fc286 beside a copy of the
+  release run's build folder without 1.0's idle power, made that call
+  once: 101 minutes, no layout stage rerun, 1.0's idle power built inside
+  it, and `--release` SIGNOFF PASS with 30 checks (`record` 19 of 19,
+  `rebuilt` 5 of 5). One call from an empty folder, which also builds both
+  layouts, has not been run since c7cb6a5.
+- Releases 1.0.1, 1.1 and 1.2 do not rebuild as recorded on this machine:
+  the release run's 1.0 GDS (0ce8fc16...) equals neither release 1.0's
+  (3818774e...) nor r13-dev-1's 1.0 (5d36515a...), built one session
+  earlier from the same files. A clone (`det-try`) that took the release
+  run's databases up to the tree and ran each later stage of 1.0 again at
+  8 threads repeated them byte for byte: the repaired tree, the global and
+  the detailed route, the ECO stage's extraction (but for the SPEF's date)
+  and its database, and the GDS (0ce8fc16...); its synthesis repeated too
+  (runs/release-1.3.rst, Where the 1.0 flow stops repeating). So the 1.0
+  flow repeats from the tree on; what made r13-dev-1's 1.0 differ is not
+  known, and floorplan to tree were not repeated at 8 threads. With the
+  port rule's change, `make eco1` builds 1.1 on this machine's 1.0: the
+  edit and the ECO stage pass (setup +61.5 ps, hold +6.0 ps in the flow's
+  figures). Its GDS (15707139...) differs from release 1.1's
+  (fa101ead...), as the 1.0 under it differs, so `make eco1-handoff`,
+  whose GDS check compares with release 1.1's digest, cannot pass here; it
+  was not run. 1.2 was not built here. The 1.1 and
+  1.2 configurations and records are unchanged.
 - Weaknesses: the flavour stage's clock trim, the leaf split and the second
   ECO round were set from 1.2's layout and ran unchanged here; hold at FF is
   +7.7 ps against +5 ps. Two hand-made mutants of the drop logic pass all
@@ -427,10 +439,15 @@ Open in release 1.3:
   (`make row-trace-test`, verification document, Row writes of release 1.3)
   traces the stream control's row writes in the bench runs and catches both;
   it traces row writes only.
-- DRC windows: on the 1.3 GDS the sign-off runs' draw and seeds 1 to 10
-  (`--only drc --seed N`, each with its own `--out`) read 205 of the 300
-  windows, `drc` passing in all 11 draws
-  (`runs/r13-dev/r13-dev-1_drc_windows.txt`); 95 were never read.
+- DRC windows: on the 1.3 GDS the sign-off runs' draw and seeds 1 to 27
+  (`--only drc --seed N`, each with its own `--out`) read 226 of the 300
+  windows, `drc` passing in all 28 draws
+  (`runs/r13-dev/r13-dev-1_drc_windows.txt`); 74 were never read. Seeds 11
+  to 27 added 0 to 3 windows each. By the macros' places in the 1.3 final
+  DEF and their LEF sizes, 62 of the 74 lie at least half over a macro
+  (82 of the die's windows do); the other 12 hold no macro and lie mostly
+  on the die's edges (c00r00, c00r14, c01r14, c08r02, c17r09, c18r08,
+  c18r09, c18r14, c19r00, c19r05, c19r09, c19r14).
 
 ## Targets and results
 
@@ -727,10 +744,22 @@ Closed in release 1.3:
   masks that pass the bench (verification document, Row writes of release
   1.3);
 - the Status table's rows of `bad_phase` and `stream_end` now say what sets
-  each bit, as the abort and stream-end rules do.
+  each bit, as the abort and stream-end rules do;
+- the phase rule reads the phase of the newest pending block, as the RTL of
+  every release does, where two phases are pending for a few cycles after
+  an `in_sob` inside a block at another phase (specification, Malformed
+  input and abort, Status; interface document, Stream protocol); the model
+  follows it, and the phase-rule test (`make phase-rule-test`, in CI) runs
+  that case on the 1.0, 1.1 and 1.3 sources (verification document, Phase
+  rule with two pending phases);
+- stages rerun on their inputs' content and not their dates also for the
+  Liberty copies, the idle power, the hand-off steps, the supply feed
+  points and the 1.2 macro views (flow/README.rst): beside a kept build
+  folder, a fresh checkout's new dates had redone the whole 1.0 flow.
 
 Open in release 1.3: see Release 1.3 (1.0.1, 1.1 and 1.2 do not rebuild as
-recorded on this machine, and the 1.0 flow does not repeat on it).
+recorded on this machine, and r13-dev-1's 1.0 differs from the release
+run's, which repeats from its tree on).
 
 Open:
 
