@@ -26,3 +26,4 @@ release-1.3-1.0,7f98017,3,final,60799,61.5,0,5.8,0,not run,27385.1,54.55,release
 release-1.3,7f98017,3,final,60496,30.5,0,7.7,0,pass,27385.1,54.03,release run of 1.3 in the same clone and folder: make r13-cts r13-route r13 then checks; make r13-signoff-release stopped for want of 1.0's idle power; make idle-power then make r13-signoff-release: routed database and GDS equal r13-dev-1's; --release SIGNOFF PASS (30 checks; record 19 of 19; lock N/A in the clone)
 det-try,7f98017,3,final,60799,61.5,0,5.8,0,not run,27385.1,54.55,repeat of the release run's 1.0 from its tree database at 8 threads in a third clone: make cts global-route (2026-12-26) then route eco final (2026-12-27); repaired tree; global and detailed route; ECO database and GDS 0ce8fc16... byte-equal to release-1.3-1.0's; flow's ECO figures
 r13-one-call,49fc286,3,final,60496,30.5,0,7.7,0,pass,27385.1,54.03,one call of make r13-signoff-release in a clean clone beside a copy of the release run's build folder without 1.0's idle power: no layout stage rerun; 1.0 and 1.3 idle power and hand-off views built; --release SIGNOFF PASS (30 checks; record 19 of 19; lock N/A in the clone); figures are release-1.3's
+eco1-here,49fc286,3,final,60831,61.5,0,6.0,0,pass,27385.1,54.56,release 1.1 on this machine's 1.0 (the release run's): make eco1 then eco1-checks eco1-reports; signoff run signoff/ocmulgee_sdfec_eco1.toml (plain): 30 passed; rebuilt failed (no hand-off views: make eco1-handoff's GDS check compares with release 1.1's GDS; not run); record 18 of 18; GDS 15707139... differs from release 1.1's

@@ -423,12 +423,16 @@ Open in release 1.3:
   (runs/release-1.3.rst, Where the 1.0 flow stops repeating). So the 1.0
   flow repeats from the tree on; what made r13-dev-1's 1.0 differ is not
   known, and floorplan to tree were not repeated at 8 threads. With the
-  port rule's change, `make eco1` builds 1.1 on this machine's 1.0: the
-  edit and the ECO stage pass (setup +61.5 ps, hold +6.0 ps in the flow's
-  figures). Its GDS (15707139...) differs from release 1.1's
+  port rule's change, `make eco1` builds 1.1 on this machine's 1.0 (run
+  `eco1-here`, runs/eco1-here/eco1-here_lines.txt): the edit and the ECO
+  stage pass (setup +61.5 ps, hold +6.0 ps in the flow's figures), and the
+  flush test passes and fails on every broken chain. `signoff run
+  signoff/ocmulgee_sdfec_eco1.toml` on it passed 30 checks, `record` 18 of
+  18 and `slack` 39 of 39 among them, and failed `rebuilt`, which found no
+  hand-off views: its GDS (15707139...) differs from release 1.1's
   (fa101ead...), as the 1.0 under it differs, so `make eco1-handoff`,
-  whose GDS check compares with release 1.1's digest, cannot pass here; it
-  was not run. 1.2 was not built here. The 1.1 and
+  whose GDS check compares with release 1.1's digest, was not run. 1.2 was
+  not built here. The 1.1 and
   1.2 configurations and records are unchanged.
 - Weaknesses: the flavour stage's clock trim, the leaf split and the second
   ECO round were set from 1.2's layout and ran unchanged here; hold at FF is
@@ -559,8 +563,8 @@ The test command is `make test`, which `.ci/run` calls. It runs:
   an `in_sob` inside a block at another phase and a drop) and its failure on
   the rule's other reading (`make phase-rule-test-broken`).
 
-A clean-checkout CI run (`.ci/run` with an empty HOME, 6 threads) took 37
-minutes at commit c7cb6a5, beside the release run of 1.3.
+A clean-checkout CI run (`.ci/run` with an empty HOME, 6 threads) took 48
+minutes at commit 49fc286, beside other runs of the flow and sign-off.
 
 `make signoff` rebuilds everything from a clean checkout: the flow to GDS
 with the ECO stage (`make final`), the tie check, the flush test on the final
