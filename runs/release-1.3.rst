@@ -135,5 +135,17 @@ after repair are the release run's (setup +60.2 ps and hold -5.0 ps before,
 +61.5 and +5.8 ps after), and so are its database (``7_3_eco.odb``) and the
 GDS (0ce8fc16...). So the 1.0 flow repeats on this machine from the tree
 on, and synthesis repeats too; the figures before repair that differed were
-r13-dev-1's (+63.8 ps), whose databases are gone. What made r13-dev-1's 1.0
-differ is not known.
+r13-dev-1's (+63.8 ps), whose databases are gone.
+
+Then floorplan, slices, global and detailed placement, tree and scan ran
+again in ``det-try`` at ``FLOW_THREADS=8`` (``make tree scan``, their
+databases removed first). ``2_floorplan``, ``3_slices``,
+``4_1_global_place``, ``4_place`` and ``6_1_tree`` are byte for byte the
+release run's, and so are the scan stage's netlist (``5_scan.v``) and chain
+list; its database ``5_scan.odb`` is not: 38 bytes differ, though the DEF
+that OpenROAD writes from each is the same. ``make cts`` and ``make
+global-route`` on it gave a repaired tree and a global route that differ
+in 480 and 1,008 bytes from the release run's, each with the same log but
+for times. Whether the difference reaches the routed layout was not
+followed further: that takes a detailed route, the ECO stage and the GDS
+again. What made r13-dev-1's 1.0 differ is not known.

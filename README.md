@@ -420,9 +420,13 @@ Open in release 1.3:
   8 threads repeated them byte for byte: the repaired tree, the global and
   the detailed route, the ECO stage's extraction (but for the SPEF's date)
   and its database, and the GDS (0ce8fc16...); its synthesis repeated too
-  (runs/release-1.3.rst, Where the 1.0 flow stops repeating). So the 1.0
-  flow repeats from the tree on; what made r13-dev-1's 1.0 differ is not
-  known, and floorplan to tree were not repeated at 8 threads. With the
+  (runs/release-1.3.rst, Where the 1.0 flow stops repeating). Floorplan,
+  placement and tree then ran again there too and were byte for byte the
+  release run's; the scan stage's database was not: 38 bytes differ, while
+  its DEF, its netlist and its chain list are equal, and the repaired tree
+  and the global route built on it differ in 480 and 1,008 bytes, with
+  equal logs. Whether that reaches the routed layout was not followed
+  further, and what made r13-dev-1's 1.0 differ is not known. With the
   port rule's change, `make eco1` builds 1.1 on this machine's 1.0 (run
   `eco1-here`, runs/eco1-here/eco1-here_lines.txt): the edit and the ECO
   stage pass (setup +61.5 ps, hold +6.0 ps in the flow's figures), and the
