@@ -436,8 +436,8 @@ Open in release 1.3:
   hand-off views: its GDS (15707139...) differs from release 1.1's
   (fa101ead...), as the 1.0 under it differs, so `make eco1-handoff`,
   whose GDS check compares with release 1.1's digest, was not run. 1.2 was
-  not built here. The 1.1 and
-  1.2 configurations and records are unchanged.
+  not built here. The 1.1 and 1.2 configurations and records are
+  unchanged.
 - Weaknesses: the flavour stage's clock trim, the leaf split and the second
   ECO round were set from 1.2's layout and ran unchanged here; hold at FF is
   +7.7 ps against +5 ps. Two hand-made mutants of the drop logic pass all
@@ -515,7 +515,7 @@ this freeze on.
 | `doc/` | interface, floorplan (with the power grid and the supply feed model), clocking (with the clock tree plan), verification, hand-off notes, design review table |
 | `model/` | Python reference model, bit-exact to the specification, its tests, the schedule check and the vector generators |
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds the project's models of the two macros |
-| `tb/` | top-level testbench (11 runs; 12 in release 1.3), unit benches, the scan flush test (`tb/scan`), the four-state reset test (`tb/reset4`), the ring reset test (`tb/ring_reset`), the row-write test (`tb/row_trace`), the power workload bench (`tb/power`) |
+| `tb/` | top-level testbench (11 runs; 12 in release 1.3), unit benches, the scan flush test (`tb/scan`), the four-state reset test (`tb/reset4`), the ring reset test (`tb/ring_reset`), the row-write test (`tb/row_trace`), the phase-rule test (`tb/phase_rule`), the power workload bench (`tb/power`) |
 | `tests/cases/` | vectors written by the model's generators, committed with them |
 | `flow/` | the flow: procedures and stage scripts (`flow/lib`), the block's setup, floorplan, clock and ECO files (`flow/block`), constraints by mode, checks, the own reports (`flow/reports`), the idle power report (`flow/power`) and the hand-off views (`flow/handoff`) |
 | `handoff/` | the committed hand-off views of release 1.0 (generated; see handoff/README.rst); `handoff-1.1/`, `handoff-1.2/` and `handoff-1.3/` hold the later releases' |
