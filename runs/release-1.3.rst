@@ -146,6 +146,9 @@ list; its database ``5_scan.odb`` is not: 38 bytes differ, though the DEF
 that OpenROAD writes from each is the same. ``make cts`` and ``make
 global-route`` on it gave a repaired tree and a global route that differ
 in 480 and 1,008 bytes from the release run's, each with the same log but
-for times. Whether the difference reaches the routed layout was not
-followed further: that takes a detailed route, the ECO stage and the GDS
-again. What made r13-dev-1's 1.0 differ is not known.
+for times. ``make route`` on that global route took another course from
+its first pass: 3,291 violations at 30% of it against the release run's
+3,353, and 18,603 after it against 18,626; it was stopped there. So two runs
+of the scan stage can give databases that differ in a few bytes outside
+the DEF, and the detailed route then differs. The scan stage
+(``flow/lib/scan.tcl``, ``scan_stitch.tcl``) is not yet made to repeat. What made r13-dev-1's 1.0 differ is not known.

@@ -24,7 +24,9 @@ rebuilt its routed database and GDS byte for byte (runs/release-1.3.rst).
   whose `in_valid` drives one.
 - Runs: `r13-one-call` (one `make r13-signoff-release` beside kept layouts,
   SIGNOFF PASS under `--release`); the 1.0 flow repeated from the release
-  run's tree to the GDS (`det-try`); DRC draws of the 1.3 GDS up to seed 27
+  run's scan database to the GDS, and a new run of the scan stage gave a
+  database a few bytes apart on which the detailed route took another
+  course (`det-try`); DRC draws of the 1.3 GDS up to seed 27
   (226 of 300 windows read).
 
 - Abort repair: an abort that keeps the bank phase (`in_valid` low or `park`

@@ -425,8 +425,11 @@ Open in release 1.3:
   release run's; the scan stage's database was not: 38 bytes differ, while
   its DEF, its netlist and its chain list are equal, and the repaired tree
   and the global route built on it differ in 480 and 1,008 bytes, with
-  equal logs. Whether that reaches the routed layout was not followed
-  further, and what made r13-dev-1's 1.0 differ is not known. With the
+  equal logs. The detailed route on that global route took another course
+  from its first pass (3,291 violations at 30% against the release run's
+  3,353; stopped there). So the 1.0 flow's difference between runs starts
+  in the scan stage's database, which is not yet made to repeat; whether
+  that also made r13-dev-1's 1.0 differ is not known. With the
   port rule's change, `make eco1` builds 1.1 on this machine's 1.0 (run
   `eco1-here`, runs/eco1-here/eco1-here_lines.txt): the edit and the ECO
   stage pass (setup +61.5 ps, hold +6.0 ps in the flow's figures), and the
