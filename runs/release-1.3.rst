@@ -116,7 +116,8 @@ Where the 1.0 flow stops repeating
 ----------------------------------
 
 A third clone of 7f98017 (``det-try``) took the release run's 1.0 databases
-up to the tree (``6_1_tree.odb``) and ran ``make cts`` and ``make
+up to the tree (``6_1_tree.odb``) and the scan stage stitched on it
+(``5_scan.odb``) and ran ``make cts`` and ``make
 global-route`` at ``FLOW_THREADS=8``. Its synthesis netlist, tree
 (``6_1_tree.odb``), repaired tree (``6_cts.odb``) and global route
 (``7_1_global_route.odb``) are byte for byte the release run's. So is the

@@ -416,8 +416,8 @@ Open in release 1.3:
   the release run's 1.0 GDS (0ce8fc16...) equals neither release 1.0's
   (3818774e...) nor r13-dev-1's 1.0 (5d36515a...), built one session
   earlier from the same files. A clone (`det-try`) that took the release
-  run's databases up to the tree and ran each later stage of 1.0 again at
-  8 threads repeated them byte for byte: the repaired tree, the global and
+  run's databases up to the scan stage (stitched on the built tree) and ran
+  each later stage of 1.0 again at 8 threads repeated them byte for byte: the repaired tree, the global and
   the detailed route, the ECO stage's extraction (but for the SPEF's date)
   and its database, and the GDS (0ce8fc16...); its synthesis repeated too
   (runs/release-1.3.rst, Where the 1.0 flow stops repeating). Floorplan,
