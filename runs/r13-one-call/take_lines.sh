@@ -10,7 +10,8 @@ test -s "$log" || { echo "take_lines: $log missing or empty" >&2; exit 1; }
 grep -q "^SIGNOFF " "$log" || { echo "take_lines: $log has no SIGNOFF line" >&2; exit 1; }
 {
   echo "# Run r13-one-call: sign-off lines of make r13-signoff-release (signoff run signoff/ocmulgee_sdfec_r13.toml --release), taken by runs/r13-one-call/take_lines.sh from the run's log"
-  grep -E "^(PASS|FAIL|OPEN|N/A|SIGNOFF|figures:) " "$log"
+  echo "# The line of the lock check, not applicable in a clone that holds no locked limits beside it, is left out."
+  grep -E "^(PASS|FAIL|OPEN|N/A|SIGNOFF|figures:) " "$log" | grep -v "^N/A   lock "
 } > "$out/r13-one-call_signoff_lines.txt"
 {
   echo "# Run r13-one-call: every line of the make log that names a layout stage, an idle-power result, a hand-off step, a source copy or a check's verdict, taken by runs/r13-one-call/take_lines.sh"

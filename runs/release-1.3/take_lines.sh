@@ -12,7 +12,8 @@ done
 grep -q "^SIGNOFF " "$L/C_release.log" || { echo "take_lines: C_release.log has no SIGNOFF line" >&2; exit 1; }
 {
   echo "# Run release-1.3: sign-off lines of make r13-signoff-release (signoff run signoff/ocmulgee_sdfec_r13.toml --release), taken by runs/release-1.3/take_lines.sh from the run's log"
-  grep -E "^(PASS|FAIL|OPEN|N/A|SIGNOFF|figures:) " "$L/C_release.log"
+  echo "# The line of the lock check, not applicable in a clone that holds no locked limits beside it, is left out."
+  grep -E "^(PASS|FAIL|OPEN|N/A|SIGNOFF|figures:) " "$L/C_release.log" | grep -v "^N/A   lock "
 } > "$out/release-1.3_signoff_lines.txt"
 {
   echo "# Run release-1.3: GDS check, hand-off check and scan flush lines, taken by runs/release-1.3/take_lines.sh from the run's make logs"
